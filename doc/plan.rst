@@ -1,0 +1,463 @@
+Milksnake-XPIC specification
+============================
+
+Milksnake-XPIC cancels the cross-polarization interference in one carrier of a microwave backhaul modem. It
+takes the T/2 sample stream of the companion polarization's receiver, filters it with a 12-tap complex adaptive
+FIR, rotates the result into the carrier phase of this polarization and adds it to the main equalizer's soft
+symbol. A slicer then forms the decision and the error, and two LMS units adapt the taps from the error.
+
+The block is a hard macro, built flat from one SystemVerilog RTL in two kits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Clock
+     - Symbol rate
+     - Product
+   * - ASAP7
+     - 1.0 GHz
+     - 166.7 MBd
+     - E-band multi-carrier modem, 8 instances in one column
+   * - IHP SG13G2
+     - 166 MHz (6.0 ns)
+     - 27.7 MBd
+     - licensed-band split-mount modem, 2 instances
+
+Both builds carry one symbol every 6 cycles. The levels are ``xpic_asap7`` and ``xpic_ihp``, and the top
+module is ``xpic`` with the parameter ``TAPS``.
+
+Data flow
+---------
+
+The main stream carries one word in a slot of 6 cycles. A word is a soft symbol, or a configuration packet when
+``main_in_packet`` is high. The cross-polarized stream carries two samples a symbol. Every sample is written
+into a circular sample buffer of TAPS + 24 entries. At each symbol the buffer's write pointer is captured, and
+the FIR window is the TAPS samples that end 2D samples before the newest one, where D is the loop delay.
+
+The taps are held in TAPS/6 lanes of 6 taps. A lane is one MAC unit, one LMS update unit and its 6 taps. Each
+MAC unit forms one complex product a cycle over its lane's taps, so a symbol takes 6 cycles in every lane and
+throughput does not depend on TAPS.
+
+The lane sums are added, rounded and saturated, and derotated by the symbol's carrier phase. The main soft symbol
+is added, and the slicer decides and forms the error. The corrected symbol leaves on the east main stream, and
+the decision and error leave on their own outputs. The error is rotated back by the conjugate phase, and the
+LMS units read the same window again through the captured pointer, form the update and write each tap.
+
+Formats and arithmetic
+----------------------
+
+All values are two's complement integers. A format Qm.n has m integer bits, sign included, and n fraction bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Format or unit
+   * - cross-polarized sample x
+     - 12 + 12
+     - Q1.11
+   * - soft symbol m, FIR output f, derotated output g, corrected symbol z
+     - 14 + 14
+     - Q2.12
+   * - tap w
+     - 20 + 20
+     - Q1.19
+   * - FIR tap operand c
+     - 12 + 12
+     - Q1.11
+   * - carrier phase
+     - 12
+     - unsigned, 4096 steps a turn
+   * - cosine and sine
+     - 12 each
+     - Q1.11
+   * - decision
+     - 10 + 10
+     - Q2.8
+   * - error e, rotated error r
+     - 10 + 10
+     - 1 LSB = Delta/256 (see slicer)
+
+The following operators define every result bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operator
+     - Definition
+   * - sat_n(v)
+     - v clamped to the range -2^(n-1) to 2^(n-1) - 1
+   * - rnd_s(v), s > 0
+     - floor((v + 2^(s-1)) / 2^s), rounding half up
+   * - rhaz_s(v)
+     - sign(v) * floor((abs(v) + 2^(s-1)) / 2^s), rounding half away from zero
+   * - v >> s
+     - floor(v / 2^s), an arithmetic shift
+
+Products and the sums of products are exact. Every result named in the sections below is saturated once at the
+point where it is defined, and nowhere else. Intermediate values are wide enough never to overflow.
+
+Tap operand
+~~~~~~~~~~~
+
+The FIR uses the top 12 bits of each tap component, rounded half away from zero:
+c = sat_12(rhaz_8(w)). The saturation catches the one case in which rounding overflows
+(w = 2^19 - 128 or above gives 2048, taken as 2047).
+
+FIR and combiner
+~~~~~~~~~~~~~~~~
+
+For tap t, with operand c_t and regressor sample x_t, the complex product is
+p_r = c_r x_r - c_i x_i and p_i = c_r x_i + c_i x_r, in units of 2^-22. The sum F over the TAPS taps is
+exact (29 bits holds it at TAPS = 18). The FIR output is f = sat_14(rnd_10(F)) in each component.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+Cosine and sine of the phase come from a 14-iteration CORDIC in rotation mode with fixed integer constants.
+The result is the same integer function in the RTL and the model.
+
+1. Fold. Let s be the phase read as a signed 12-bit number (-2048 to 2047, a half turn at 2048).
+   If s >= 1024, start with (X, Y) = (0, A) and Z = 16 (s - 1024).
+   If s < -1024, start with (X, Y) = (0, -A) and Z = 16 (s + 1024).
+   Otherwise start with (X, Y) = (A, 0) and Z = 16 s.
+   A = 39777, which is the CORDIC gain 0.6072529 times 2^16 times 2047/2048, rounded.
+2. Iterate for i = 0 to 13. Let d = +1 if Z >= 0, else -1. Then X' = X - d (Y >> i), Y' = Y + d (X >> i)
+   and Z' = Z - d alpha_i, with alpha = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+   (atan(2^-i) in units of 2^-16 of a turn, rounded).
+3. Round. cos = sat_12(rnd_5(X)) and sin = sat_12(rnd_5(Y)).
+
+X and Y stay within 18 bits and Z within 17 bits. Over all 4096 phases the largest result is 2047, and the
+largest error against 2048 cos and 2048 sin is 1.74 LSB.
+
+Derotator
+~~~~~~~~~
+
+The FIR output is rotated by the negative of the carrier phase:
+g_r = sat_14(rnd_11(f_r cos + f_i sin)) and g_i = sat_14(rnd_11(f_i cos - f_r sin)).
+The corrected symbol is z = sat_14(m + g) in each component, where m is the main soft symbol.
+
+Slicer
+~~~~~~
+
+The constellation is square QAM with L = 2, 4, 8, 16, 32 or 64 levels on each axis (4-QAM to 4096-QAM). The
+levels are the odd multiples of Delta = 4096 / L in units of 2^-12, so the outer level of every constellation
+is 1 - 1/L. For one component v of z, with b = log2(2 Delta):
+
+- decision d = clamp(floor(v / 2^b) 2^b + Delta, -(4096 - Delta), 4096 - Delta);
+- decision output = d >> 4, which is exact, since Delta is at least 64;
+- raw error v - d;
+- error output e = sat_10 of the raw error scaled so that Delta is 256: rnd_(3-q)(v - d) for q < 3, v - d for
+  q = 3, and 2^(q-3) (v - d) for q > 3, where q = log2(L) - 1 is the constellation code.
+
+The error scale makes the error full scale at the edge of a decision region in every constellation, which
+suits the carrier loop and the main equalizer, and it makes the LMS step relative to the level spacing.
+
+Error rotator and LMS update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The error is rotated back by the symbol's phase:
+r_r = sat_10(rnd_11(e_r cos - e_i sin)) and r_i = sat_10(rnd_11(e_r sin + e_i cos)).
+
+For each tap t of the symbol's window, with the regressor sample x_t read by the LMS unit,
+u_r = r_r x_r + r_i x_i and u_i = r_i x_r - r_r x_i (the error times the conjugate of the sample). The tap
+becomes w' = sat_20(w - rnd_k(u)) in each component, where k is the step exponent of the symbol's configuration.
+The update follows the gradient of the squared error, since the corrected symbol adds the derotated FIR
+output. The effective step in real units is L 2^-k.
+
+Configuration packets
+---------------------
+
+A packet is one main-stream word with ``main_in_packet`` high. It is always forwarded east unchanged with the
+latency of a symbol, and starts no FIR, slicing or update. When its ID field equals ``instance_id`` it is
+also taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Values
+     - After reset
+     - Out of range
+   * - instance ID
+     - ``main_in_i[13:10]``
+     - 0 to 15
+     - none
+     - none
+   * - step exponent k
+     - ``main_in_i[9:6]``
+     - 4 to 15
+     - 12
+     - 0 to 3 are taken as 4
+   * - loop delay D
+     - ``main_in_i[5:2]``
+     - 0 to 8 symbols
+     - 0
+     - 9 to 15 are taken as 8
+   * - constellation code q
+     - ``main_in_q[13:11]``
+     - 0 to 5 (4-QAM to 4096-QAM)
+     - 5
+     - 6 and 7 are taken as 5
+   * - freeze
+     - ``main_in_q[10]``
+     - 1 stops the updates of later symbols
+     - 0
+     - none
+   * - tap clear
+     - ``main_in_q[9]``
+     - 1 zeroes every tap
+     - none
+     - none
+
+The other bits are reserved and ignored. A taken packet sets k, D, q and freeze together. Every symbol carries
+the configuration in force at its strobe through the pipeline, so a packet changes only the symbols that follow
+it. A tap clear is the exception: it also cancels the updates still in flight from earlier symbols.
+
+A loop delay above 8 would let the samples of a window be overwritten before the LMS units read them, since
+the buffer holds the window, 16 samples of link delay and the 7 samples that arrive during the symbol's own
+loop. The field is therefore clamped at 8.
+
+Timing of the streams
+---------------------
+
+Cycle 0 is the cycle in which a main word is at the west edge with ``main_in_valid`` high. The rules below are
+exact for any spacing of the inputs, and the reference model applies them from the cycles of the inputs.
+
+Main words
+~~~~~~~~~~
+
+A word is accepted in cycle t when ``rst_n`` is high in cycle t and no word was accepted in cycles t - 5 to
+t - 1 since the last reset. A word closer than 6 cycles to the previous accepted word is dropped whole. It is
+neither forwarded nor processed, and it does not restart the spacing. At the full rate the modem sends a symbol
+in every slot and puts a packet only in a slot of the frame overhead that carries no symbol.
+
+An accepted word leaves the east edge in cycle t + 14, with ``main_out_valid`` high for that one cycle. A symbol
+leaves as the corrected symbol z with ``main_out_packet`` low, and with its decision and error on
+``decision_*`` and ``error_*`` and ``decision_valid`` high in the same cycle. A packet leaves as it came, with
+``main_out_packet`` high, and ``decision_valid`` stays low. Between words every data output holds its last value
+and the valids are low.
+
+Carrier phase
+~~~~~~~~~~~~~
+
+The phase register loads ``phase_in`` in every cycle in which ``phase_in_valid`` and ``rst_n`` are high. A
+symbol uses the value the register holds at the end of its cycle 0, so the phase that comes with its strobe
+belongs to it. The modem sends a phase with every symbol. A symbol without one uses the last phase received
+(0 after reset).
+
+Cross-polarized samples
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample is accepted in every cycle in which ``xpol_in_valid`` and ``rst_n`` are high, whatever its spacing.
+Sample number n since the last reset (from 0) is written into entry n mod (TAPS + 24) at the end of the cycle
+after it arrives. No read sees an entry in the cycle in which it is written, so a read in cycle r sees every
+sample that arrived in cycle r - 2 or earlier. After reset every entry reads as zero until it is written.
+
+For a symbol accepted in cycle 0, let n0 be the number of samples accepted in cycles up to and including 0. The
+pointer p = (n0 - 1) mod (TAPS + 24) names the entry of the newest sample. Tap t (0 to TAPS - 1) uses entry
+(p - 2D - t) mod (TAPS + 24). In operation one sample arrives every 3 cycles at a fixed phase to the strobe, so
+the newest sample arrived in cycle -2, -1 or 0.
+
+Gaps and lost samples
+~~~~~~~~~~~~~~~~~~~~~
+
+The window is counted in samples back from the newest one, so it always ends at the latest sample received. A
+gap in the stream or a lost sample affects only the windows that reach back across it. Those windows hold one
+older sample in place of the missing one and their taps meet the wrong samples, so the error grows for a while.
+Alignment recovers once TAPS + 2D further samples have arrived after the gap. A stream that arrives late by a
+whole sample for good shifts every later window by half a symbol, and the taps then adapt to the new alignment.
+
+A sample closer than 3 cycles to the previous one is accepted and written. A burst of more than 7 extra samples
+within a symbol's loop can overwrite an entry of its window before the LMS unit reads it. The LMS unit then
+uses the newer sample. The reference model follows the buffer cycle by cycle and gives the same result.
+
+Tap reads and writes
+~~~~~~~~~~~~~~~~~~~~
+
+In lane j, step i (0 to 5) handles tap t = 6j + i. For a symbol accepted in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Cycle
+     - Sees
+   * - FIR reads the sample of tap t
+     - 2 + i
+     - samples that arrived up to cycle i
+   * - FIR reads tap t
+     - 2 + i
+     - writes up to the end of cycle 1 + i
+   * - LMS reads the sample of tap t
+     - 15 + i
+     - samples that arrived up to cycle 13 + i
+   * - LMS adds its update to tap t and writes it
+     - end of 18 + i
+     - the value the tap holds in cycle 18 + i
+
+A symbol therefore sees all or none of an earlier symbol's update, and it sees the update exactly when the two
+strobes are at least 17 cycles apart. At the full rate the adaptation delay is 3 symbols. A frozen symbol (its
+configuration has freeze set) writes nothing.
+
+Tap clear
+~~~~~~~~~
+
+A taken packet with tap clear set in cycle 0 zeroes every tap at the end of its cycle 1. Every write of an
+earlier symbol at that edge or later is cancelled. Symbols accepted after the packet read zero taps and adapt
+from zero.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. Its minimum length is 4 cycles. Let rst_n be low in cycles F to R - 1
+and high from cycle R.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Behaviour
+   * - input ports
+     - refuse words, phases and samples in exactly cycles F to R - 1, and accept them from cycle R
+   * - output valids and data
+     - every east output is zero from cycle F + 1 until the first word leaves after the reset
+   * - words in flight
+     - a word accepted in cycle t is lost if rst_n is low in any cycle from t + 1 to t + 13
+   * - updates in flight
+     - every update of a word accepted before F is cancelled
+   * - taps, sample buffer, pointer
+     - zero when the reset ends
+   * - configuration
+     - the defaults of the packet table
+   * - phase register
+     - zero
+   * - word spacing
+     - the first word from cycle R on is accepted
+
+``rst_n`` is registered once at the boundary, and the registered reset clears every control register, every
+tap and the sample buffer. The boundary valid registers, the phase register and the output registers take
+``rst_n`` directly, which gives the exact cycles above. ``instance_id`` is a static strap and is not reset.
+
+Pipeline
+--------
+
+Cycle 0 is the strobe at the west edge. The table is for every TAPS, and is the same in both kits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - west ports sampled into the boundary registers
+   * - 1
+     - strobe decoded, spacing checked, pointer, phase and configuration captured, first read address formed
+   * - 2
+     - sin/cos fold
+   * - 3 to 9
+     - sin/cos iterations, two a cycle
+   * - 10
+     - sin/cos rounded, saturated and registered, then carried with the symbol to cycle 16
+   * - 2 to 7
+     - lane step i: sample and rounded tap of tap 6j + i read into operand registers
+   * - 3 to 8
+     - complex product of step i, registered in carry-save form
+   * - 4 to 9
+     - accumulate step i in carry-save form
+   * - 10
+     - lane sums resolved by one prefix add, rounded and saturated to Q2.12
+   * - 11
+     - derotation products (14 x 12)
+   * - 12
+     - derotation sums rounded and saturated, main soft symbol added and saturated
+   * - 13
+     - slicer decision and error
+   * - 14
+     - ``main_out_*``, ``decision_*`` and ``error_*`` leave their registers
+   * - 15, 16
+     - error rotated back by the conjugate phase
+   * - 15 to 20
+     - LMS sample reads of step i through the captured pointer
+   * - 17 to 22
+     - update products of step i
+   * - 18 to 23
+     - update scaled by 2^-k, added to tap 6j + i, saturated and written at the end of the cycle
+
+Latencies
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Limit
+   * - newest window sample in to error out, samples every 3 cycles
+     - 14 to 16
+     - 19
+   * - error out to the last tap written
+     - 10
+     - 13
+   * - main word in to main word out
+     - 14
+     - none
+
+The first figure is printed by the workload run of the testbench as ``xpol_to_error_cycles``. The second
+appears at no port, so an assertion in the RTL checks it.
+
+Arithmetic structure
+~~~~~~~~~~~~~~~~~~~~
+
+The products use radix-4 Booth partial products and a compressor tree. The MAC units keep products and
+accumulators in carry-save form, so their only carry-propagate add is the one in cycle 10. Every
+carry-propagate add uses one hand-written parallel-prefix adder module.
+
+The module is a Sklansky tree. In Hybrid Prefix Adder Architecture for Minimizing the Power Delay Product
+(Table I) Sklansky has log2 n levels and (n/2) log2 n nodes, and Han-Carlson has one level more with the same
+(n/2) log2 n nodes. Han-Carlson trades a level for a fanout of two and is used only where Sklansky's fanout
+limits timing. Where wiring binds, Sklansky stays, or Brent-Kung (2n - 2 - log2 n nodes, 2 log2 n - 2 levels)
+is used where the path has time for its extra levels.
+
+Interfaces
+----------
+
+The ports, registers and the outcome of every collision on one resource are in the interface description
+(doc/interface.rst). Port delays count from the mean clock arrival at the block's registers at each corner,
+because the top balances its tree against the block's insertion delay. The integration notes give the same
+convention.
+
+Clocking, reset and test
+------------------------
+
+One clock ``clk`` enters at the middle of the north edge. There is no asynchronous domain and no crossing.
+Clock gates sit behind the wrapper ``clock_gate``, one file for each kit, with the test enable on ``scan_en``.
+Each sample-buffer entry, each tap and each pipeline group with a valid has its own gate. Every gate enable
+includes the registered reset and the tap clear, so that those registers load during reset and clear.
+
+The tree is balanced at the register clock pins through the gates, never at the gate pins, because a gate's own
+delay grows with its load. ASAP7 gates are sized from the ICG family by load, and the IHP wrapper drives its
+registers through a clock buffer.
+
+Scan is full scan with 8 chains, stitched by placement after global placement. The scan ports are declared in
+the RTL, with ``scan_out`` tied low until insertion. ``scan_en`` is not registered, and drives the scan enables
+and the gate test pins directly. Shift runs at 100 MHz (ASAP7) and 50 MHz (IHP).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ASAP7 period
+     - IHP period
+     - ``scan_en``
+   * - ``func``
+     - 1.0 ns
+     - 6.0 ns
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 20 ns
+     - 1
