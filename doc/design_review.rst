@@ -1,0 +1,95 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
+A second reading of the plan added three cases (R2-1 to R2-3). Each finding below has a failing case that was
+shown, the fix that the specification now carries, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Clock gates balanced as ordinary sinks leave each gated register late by the gate's delay (ASAP7 ICGx1
+       into 40 flops about 175 ps, IHP slgcp_1 0.55 to 1.0 ns), against skew limits of 80 ps and 0.5 ns.
+     - The tree is balanced at the register clock pins through the gates. ASAP7 gates are sized by load, and
+       the IHP wrapper drives its registers through a clock buffer.
+     - Not built yet: the clock tree stage and the project's clock script (insertion and skew at the register
+       pins at every corner, both kits).
+   * - DR-2
+     - medium
+     - At the full rate a packet has no free slot. Delaying symbols to insert one shifts every later window by
+       2 samples.
+     - A packet takes a main-stream slot without a symbol. Every word is at least 6 cycles from the previous
+       one, and a closer word is dropped whole.
+     - Bench run ``test=packets``: packets in empty slots at the full rate, bit-exact against the model.
+   * - DR-3
+     - medium
+     - With only a registered reset at the boundary, a word in the first cycle after reset is lost, and an
+       output valid can be high while ``rst_n`` is low.
+     - Boundary valid registers, the phase register and the output registers take ``rst_n`` directly. The
+       specification gives the exact cycles and a minimum length of 4 cycles.
+     - Bench runs ``test=reset`` and ``test=reset_random``: alone, in mid-traffic, at 4 cycles, from a random
+       start, a word in the first cycle after and in the first cycle of reset.
+   * - DR-4
+     - medium
+     - At D = 12 the oldest window entry is overwritten before the LMS read.
+     - The loop delay field is clamped at 8, which the buffer of TAPS + 24 entries serves.
+     - Bench run ``test=delay``: D = 8 bit-exact and converging, and a packet with D above 8 taken as 8.
+   * - DR-5
+     - low
+     - The phase of a symbol was not tied to its strobe, and a sin/cos register rewritten by the next symbol
+       would corrupt the error rotation.
+     - The phase register value at the strobe belongs to the symbol. Sin/cos is registered in cycle 10 and
+       carried with the symbol to cycle 16.
+     - Bench run ``test=phase``: the phase steps every symbol, bit-exact against the model.
+   * - DR-6
+     - low
+     - A registered ``scan_en`` either puts a scan flop on the enable or delays shift by one edge.
+     - ``clk``, ``scan_en`` and ``scan_in`` are not registered. ``scan_en`` is timed in ``shift`` mode.
+     - Not built yet: the scan shift simulation through every chain on the final netlist of both kits.
+   * - DR-7
+     - low
+     - Samples 7 cycles apart are legal under "at most one every 3" and give a latency of 20 cycles. The effect
+       of a lost sample was undefined.
+     - In operation one sample arrives every 3 cycles at a fixed phase. Gaps, lost samples and close samples
+       have defined outcomes.
+     - Workload figure ``xpol_to_error_cycles`` (at most 19), and bench run ``test=gaps``.
+   * - DR-8
+     - low
+     - The block took the whole 3% static drop, which leaves nothing for the chip grid.
+     - The block's grid is designed for at most 1% of its own drop. The integration notes give the measured
+       drop and pin current.
+     - Not built yet: the signoff drop figure of both kits and the integration notes.
+   * - R2-1
+     - medium
+     - Port delays counted from the clock pin let hold repair add the insertion delay to every input, which
+       fails in a chip that balances its tree against the block.
+     - Port delays count from the mean clock arrival at the block's registers at each corner
+       (``at_mean_arrival`` in every SDC), and the integration notes use the same convention.
+     - Already handled by the SDC of both kits. The signoff timing check (registers on port paths near the mean
+       arrival) covers it once the tree is built.
+   * - R2-2
+     - low
+     - The plan said a lost sample shifts every later window by half a symbol, which contradicts the
+       pointer-based window.
+     - A lost sample affects only windows that reach back across it, and alignment recovers after TAPS + 2D
+       further samples. The model follows the buffer cycle by cycle.
+     - Bench run ``test=gaps``: lost samples with recovery at D = 0 and D = 8.
+   * - R2-3
+     - low
+     - Moving a congested adder to Han-Carlson adds a level and wiring and saves no nodes, since Han-Carlson and
+       Sklansky both have (n/2) log2 n nodes.
+     - Sklansky is the default. Han-Carlson is used only where fanout limits timing, and Brent-Kung where wiring
+       binds and the path has time.
+     - Specification, section Arithmetic structure. No adder has moved yet.
+
+The budget reviewer's estimate of the complex-product stage (Booth tree and a 25-bit add in one cycle at the
+ASAP7 slow corner) was not a fault. The MAC units keep products and accumulators in carry-save form, so that
+stage holds no carry-propagate add, and placed timing decides the stage split.
