@@ -1,0 +1,23 @@
+export PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = xpic
+export PLATFORM = asap7
+export KIT = asap7
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(PROJECT_ROOT)/rtl/asap7/clock_gate.sv
+export VERILOG_TOP_PARAMS = TAPS 12
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/asap7/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# the platform overwrites this list, so the root Makefile passes it on make's command line
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH later
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
