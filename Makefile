@@ -3,7 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 KIT ?= asap7
-include flow/$(KIT)/config.mk flow/$(KIT)/stages.mk
+include flow/$(KIT)/config.mk flow/$(KIT)/stages.mk flow/$(KIT)/views.mk
+PYTHON_EXE ?= python3
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -32,7 +33,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	$(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1).log
 endef
 
-.PHONY: FORCE synth scan floorplan pins pdn global_place stitch place report check early clean
+.PHONY: FORCE synth scan floorplan pins pdn global_place stitch place report image check early picture function ci clean
 
 # synthesis by ORFS
 ORFS_WORK = $(BUILD_DIR)/orfs
@@ -82,6 +83,38 @@ STAGE ?= 3_place
 REPORT_CORNER ?= slow
 report:
 	MODE=$(MODE) STAGE=$(STAGE) TIMING_CORNER=$(REPORT_CORNER) $(OPENROAD) $(or $(SCRIPT),flow/scripts/report.tcl) 2>&1 | tee $(BUILD)/$(STAGE)_$(MODE)_$(REPORT_CORNER).log
+
+# picture of a database, no display needed
+image: $(BUILD)/$(STAGE).odb
+	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(OPENROAD) flow/scripts/image.tcl
+
+# floorplan and scan targets of the placed database
+check: $(BUILD)/3_place.odb
+	ODB=$(BUILD)/3_place.odb STAGES=flow/$(KIT)/stages.mk $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+
+# picture of the placed layout
+picture: $(BUILD)/3_place.odb
+	ODB=$(BUILD)/3_place.odb DEF=$(BUILD)/3_place.def $(OPENROAD) flow/scripts/write_def.tcl > $(BUILD)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_place.def $(BUILD)/3_place.png $(PICTURE_LEFS)
+
+# constraints and taps of the placed database in every mode and corner
+early: $(BUILD)/3_place.odb
+	signoff run signoff/xpic_$(KIT).toml --early $(BUILD)/3_place.odb --out build/signoff/early_$(KIT)
+
+# bench, coverage and mutants on the RTL
+function:
+	signoff run signoff/xpic_asap7.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function_asap7
+	signoff run signoff/xpic_ihp.toml --only lock,design,bench -j 2 --out build/signoff/function_ihp
+
+# the checks of every landing: function, then both kits placed side by side on their own cores
+ci: function
+	mkdir -p build
+	$(MAKE) KIT=asap7 THREADS=7 CPUS=0-6 place check early > build/ci_asap7.log 2>&1 & asap7=$$!; \
+	$(MAKE) KIT=ihp THREADS=7 CPUS=7-13 place check early > build/ci_ihp.log 2>&1 & ihp=$$!; \
+	wait $$asap7; asap7_status=$$?; wait $$ihp; ihp_status=$$?; \
+	grep -hE "^(ok|FAIL) |CHECK|^(PASS|FAIL|ERROR) |SIGNOFF|worst slack|tns max|Design area" build/ci_asap7.log build/ci_ihp.log; \
+	echo "asap7 flow exit $$asap7_status, ihp flow exit $$ihp_status"; \
+	test $$asap7_status -eq 0 -a $$ihp_status -eq 0
 
 clean:
 	rm -rf $(BUILD)

@@ -31,9 +31,10 @@ export STAGE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*
 export PIN_LAYERS = M4 M5
 export PIN_SIZE = 0.024 0.2
 
-# power grid: M1 rails, M5 and M6 straps (layer width pitch offset, um), block pins on M6
-export PDN_RAIL = M1 0.018
-export PDN_STRAPS = M5 0.12 10.8 1.35 M6 0.288 10.8 1.35
+# power grid: rails on M1 doubled on M2 (layer width, um), M5 and M6 straps (layer width pitch offset, um),
+# block pins on M6; the pitch holds the block's own drop under 1%
+export PDN_RAILS = M1 0.018 M2 0.018
+export PDN_STRAPS = M5 0.12 5.4 1.35 M6 0.288 5.4 1.35
 export PDN_PIN_LAYER = M6
 
 # placement: target density, and padding in sites for the sample buffer and tap bank
@@ -47,3 +48,7 @@ export TIE_CELLS = TIE*
 
 # reports: the cells counted against the SLVT share
 export FAST_VT_CELLS = *_ASAP7_75t_SL
+
+# routing: signal layers, the chip owns the layers above
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

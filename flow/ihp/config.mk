@@ -11,7 +11,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ihp/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 6000
 export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export ABC_AREA = 1
+# the area script rebuilds the prefix adders as ripple chains (2.8 ns short at placement), so map for speed
+export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2

@@ -26,7 +26,7 @@ export PIN_LAYERS = Metal3 Metal2
 export PIN_SIZE = 0.2 0.8
 
 # power grid: Metal1 rails, TopMetal1 straps (layer width pitch offset, um) that carry the block pins
-export PDN_RAIL = Metal1 0.44
+export PDN_RAILS = Metal1 0.44
 export PDN_STRAPS = TopMetal1 2.2 75.6 13.6
 export PDN_PIN_LAYER = TopMetal1
 
@@ -41,3 +41,7 @@ export TIE_CELLS = sg13g2_tie*
 
 # reports: the kit has one threshold voltage
 export FAST_VT_CELLS = none
+
+# routing: signal layers, the chip owns the layers above
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

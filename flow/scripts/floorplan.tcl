@@ -8,23 +8,20 @@ set dbu [$block getDbUnitsPerMicron]
 # the buffer behind each clock gate belongs to the clock_gate wrapper and stays.
 if {$::env(REMOVE_ABC_BUFFERS)} {
   set kept {}
-  foreach inst [$block getInsts] {
-    if {![string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]]} continue
-    foreach iterm [[[$inst findITerm $::env(CLOCK_GATE_OUTPUT)] getNet] getITerms] {
-      set load [$iterm getInst]
-      if {[[lindex [get_lib_cells */[[$load getMaster] getName]] 0] is_buffer]} {
-        lappend kept [$load getName]
-      }
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CELLS)"] {
+    set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == $::env(CLOCK_GATE_OUTPUT)"]]
+    foreach load [get_cells -of_objects [get_pins -of_objects $gated -filter "direction == input"]] {
+      lappend kept [get_full_name $load]
     }
   }
   set buffers {}
-  foreach inst [$block getInsts] {
-    set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-    if {[$cell is_buffer] && [$inst getName] ni $kept} {
-      lappend buffers [$inst getName]
+  foreach cell [get_cells -hierarchical *] {
+    set lib_cell [lindex [get_lib_cells */[get_property $cell ref_name]] 0]
+    if {[$lib_cell is_buffer] && [get_full_name $cell] ni $kept} {
+      lappend buffers $cell
     }
   }
-  utl::info FLW 201 "removing [llength $buffers] synthesis buffers, keeping [llength $kept] clock-gate buffers"
+  utl::info FLW 201 "removing [llength $buffers] synthesis buffers, keeping [llength $kept] cells behind clock gates"
   if {[llength $buffers]} {
     remove_buffers {*}$buffers
   }

@@ -8,9 +8,14 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # rails under the rows, then straps layer by layer, VDD and VSS interleaved at half the pitch
 define_pdn_grid -name block -voltage_domains Core -pins $::env(PDN_PIN_LAYER)
-lassign $::env(PDN_RAIL) rail rail_width
-add_pdn_stripe -grid block -layer $rail -width $rail_width -followpins
-set below $rail
+set below ""
+foreach {rail rail_width} $::env(PDN_RAILS) {
+  add_pdn_stripe -grid block -layer $rail -width $rail_width -followpins
+  if {$below ne ""} {
+    add_pdn_connect -grid block -layers [list $below $rail]
+  }
+  set below $rail
+}
 foreach {layer width pitch offset} $::env(PDN_STRAPS) {
   add_pdn_stripe -grid block -layer $layer -width $width -pitch $pitch -offset $offset \
     -spacing [expr {$pitch / 2 - $width}]

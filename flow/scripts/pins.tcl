@@ -55,7 +55,7 @@ foreach name $west {
   incr slot
 }
 foreach name $east_main {
-  set y [expr {$top - [lsearch $west [string map {main_out_ main_in_} $name]] * $pitch}]
+  set y [expr {$top - [lsearch -exact $west [string map {main_out_ main_in_} $name]] * $pitch}]
   place_pin -pin_name $name -layer $horizontal -location [list $die_width $y] \
     -pin_size [list $pin_length $pin_width] -force_to_die_boundary
 }

@@ -1,0 +1,239 @@
+set targets [dict get {
+  asap7 {utilization 62 horizontal M4 vertical M5 top M6 supply M6 chains 8}
+  ihp {utilization 62 horizontal Metal3 vertical Metal2 top Metal5 supply TopMetal1 chains 8}
+} $::env(KIT)]
+set failures 0
+proc check {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc area_of {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+# outline of the floorplan as sized, before any repair
+set placed $::env(ODB)
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan [file join [file dirname $placed] 2_2_floorplan.odb]
+set block [[$floorplan getChip] getBlock]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set used 0.0
+foreach inst [$block getInsts] {
+  set used [expr {$used + [area_of $inst]}]
+}
+set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
+check utilization [expr {abs($utilization - [dict get $targets utilization]) <= 1.0}] \
+  [format "%.2f%% of the core at the outline, target %s%%" $utilization [dict get $targets utilization]]
+
+# the placed design
+odb::dbDatabase_destroy $floorplan
+read_db $placed
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set width [$die dx]
+set height [$die dy]
+check aspect [expr {$width == 2 * $height}] \
+  [format "die %.3f x %.3f um" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+
+set core [$block getCoreArea]
+set used 0.0
+foreach inst [$block getInsts] {
+  set used [expr {$used + [area_of $inst]}]
+}
+puts [format "INFO placed utilization %.1f%% in %s" [expr {100 * $used / ([$core dx] * double([$core dy]))}] $placed]
+
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+  }
+}
+check macros [expr {$macros == 0}] "$macros macros, so no keep-out or orientation applies"
+
+# pin sides and layers
+set horizontal [dict get $targets horizontal]
+set vertical [dict get $targets vertical]
+proc side_of {pattern} {
+  foreach {side patterns} {
+    west {main_in_* phase_in* xpol_in_*}
+    east {main_out_* decision_* error_*}
+    north {clk}
+    south {rst_n instance_id* scan_en scan_in* scan_out*}
+  } {
+    foreach candidate $patterns {
+      if {[string match $candidate $pattern]} {
+        return $side
+      }
+    }
+  }
+  return none
+}
+set wrong {}
+array set y_of {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    lappend wrong "$name has [llength $pins] pins"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set y_of($name) $y
+  set x_of($name) $x
+  switch [side_of $name] {
+    west { set ok [expr {[$box xMin] == [$die xMin] && $layer eq $horizontal}] }
+    east { set ok [expr {[$box xMax] == [$die xMax] && $layer eq $horizontal}] }
+    north { set ok [expr {[$box yMax] == [$die yMax] && $layer eq $vertical}] }
+    south { set ok [expr {[$box yMin] == [$die yMin] && $layer eq $vertical}] }
+    default { set ok 0 }
+  }
+  if {!$ok} {
+    lappend wrong "$name ([side_of $name]) at $x $y on $layer"
+  }
+}
+check pin_sides [expr {![llength $wrong]}] \
+  [expr {[llength $wrong] ? [join [lrange $wrong 0 9] ", "] : "every signal pin on its edge and layer"}]
+
+# west order, north to south: main stream, phase, cross-polarized samples
+proc lowest {pattern} {
+  upvar y_of y_of
+  return [tcl::mathfunc::min {*}[lmap name [array names y_of $pattern] {set y_of($name)}]]
+}
+proc highest {pattern} {
+  upvar y_of y_of
+  return [tcl::mathfunc::max {*}[lmap name [array names y_of $pattern] {set y_of($name)}]]
+}
+check west_order [expr {[lowest main_in_*] > [highest phase_in*] && [lowest phase_in*] > [highest xpol_in_*]}] \
+  "main stream above phase above cross-polarized samples"
+check east_order [expr {[lowest main_out_*] > [highest decision_*] && [lowest main_out_*] > [highest error_*]}] \
+  "main stream above decision and error"
+
+# every east stream pin at the y of its west partner
+set offsets {}
+foreach name [array names y_of main_out_*] {
+  set partner [string map {main_out_ main_in_} $name]
+  if {![info exists y_of($partner)] || $y_of($partner) != $y_of($name)} {
+    lappend offsets $name
+  }
+}
+check stream_alignment [expr {![llength $offsets]}] \
+  [expr {[llength $offsets] ? "offset: [join $offsets {, }]" : "[llength [array names y_of main_out_*]] pins at zero offset"}]
+
+set pitch [[$tech findLayer $vertical] getPitchX]
+set off_centre [expr {abs($x_of(clk) - ([$die xMin] + $width / 2))}]
+check clock_pin [expr {$off_centre <= $pitch}] \
+  [format "clk %.3f um from the middle of the north edge" [expr {double($off_centre) / $dbu}]]
+
+# routing layers: the flow's signal layers, and no pin or strap above the block's own layers
+proc level {name} {
+  return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
+}
+set top [dict get $targets top]
+set supply [dict get $targets supply]
+set high {}
+foreach bterm [$block getBTerms] {
+  set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply : $top}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[level [[$box getTechLayer] getName]] > [level $limit]} {
+        lappend high "[$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [level [[$box getTechLayer] getName]] > [level $supply]} {
+        lappend high "[$net getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+check routing_layers [expr {![llength $high] && $::env(MAX_ROUTING_LAYER) eq $top && [level $::env(MIN_ROUTING_LAYER)] >= 1
+  && $::env(PDN_PIN_LAYER) eq $supply}] \
+  [expr {[llength $high] ? [join [lrange $high 0 9] ", "] : "signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), supply up to $supply"}]
+
+# scan chains: from each scan_in through scan inputs to its scan_out, every scan flop once
+lassign $::env(SCAN_PINS) scan_in_pin scan_enable_pin scan_out_pin
+set scan_prefix [lindex $::env(SCAN_SWAP) 1]
+set scan_flops 0
+set unenabled 0
+foreach inst [$block getInsts] {
+  if {[string first $scan_prefix [[$inst getMaster] getName]] == 0} {
+    incr scan_flops
+    if {[[$inst findITerm $scan_enable_pin] getNet] eq "NULL"} {
+      incr unenabled
+    }
+  }
+}
+
+# the cell whose scan input a net drives, or the output net of a one-input cell (the port buffer) it drives
+proc follow {net} {
+  upvar scan_in_pin scan_in_pin
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq $scan_in_pin} {
+      return [list flop [$iterm getInst]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inputs [lmap it [[$iterm getInst] getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}]
+    set outputs [lmap it [[$iterm getInst] getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}]
+    if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+      return [list net [[lindex $outputs 0] getNet]]
+    }
+  }
+  return {}
+}
+
+set lengths {}
+set broken {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set ends 0
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    if {[$block findBTerm "scan_out\[$chain\]"] in [$net getBTerms]} {
+      set ends 1
+      break
+    }
+    lassign [follow $net] kind next
+    if {$kind eq "flop"} {
+      incr length
+      set net [[$next findITerm $scan_out_pin] getNet]
+    } elseif {$kind eq "net"} {
+      set net $next
+    } else {
+      break
+    }
+  }
+  if {!$ends} {
+    lappend broken "chain $chain does not reach scan_out\[$chain\]"
+  }
+  lappend lengths $length
+}
+set on_chains [tcl::mathop::+ 0 {*}$lengths]
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+check scan_chains [expr {[llength $lengths] == [dict get $targets chains] && ![llength $broken] && $on_chains == $scan_flops && $spread <= 1}] \
+  "[llength $lengths] chains of [join $lengths /] flops, $on_chains of $scan_flops scan flops[expr {[llength $broken] ? ", [join $broken {, }]" : ""}]"
+check scan_enable [expr {$unenabled == 0}] "$unenabled scan flops without scan enable"
+
+if {$failures} {
+  puts "FLOORPLAN CHECK FAILED: $failures"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
