@@ -77,7 +77,7 @@ module xpic #(
   logic [1:0][13:0]              corrected;
   logic [1:0][9:0]               decision;
   logic [1:0][9:0]               error;
-  logic [1:0][9:0]               rotated;
+  logic [1:0][20:0]              rotated;
 
   assign scan_out = '0;
 
@@ -295,6 +295,7 @@ module xpic #(
     .error({error_q, error_i}),
     .cosine(cosine),
     .sine(sine),
+    .step_exponent(lms_step_exponent),
     .rotated(rotated)
   );
 
@@ -322,6 +323,10 @@ module xpic #(
 
   // the last tap is written exactly 9 cycles after the error leaves, inside the 13-cycle limit, unless a tap
   // clear or a reset cancels the update first. A random start can only excuse a write, never demand one.
+  // the error rotator scales the error by the exponent it sees at stage 16 and the LMS units capture theirs at
+  // stage 14: symbols at least 6 cycles apart keep the register unchanged in between
+  exponent_agreement: assert property (@(posedge clk) disable iff (reset) symbol_stage[16] |-> lms_step_exponent == $past(lms_step_exponent, 2));
+
   error_to_tap_latency: assert property (@(posedge clk) disable iff (reset) $past(error_with_update, 9) |-> last_tap_written || tap_clear || (|recent_clear[7:0]) || (|recent_reset));
 
 endmodule

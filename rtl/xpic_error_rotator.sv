@@ -6,7 +6,8 @@ module xpic_error_rotator (
   input  logic [1:0][9:0] error,
   input  logic [11:0]     cosine,
   input  logic [11:0]     sine,
-  output logic [1:0][9:0] rotated
+  input  logic [3:0]      step_exponent,
+  output logic [1:0][20:0] rotated
 );
 
   logic [4:0]       real_negative;
@@ -23,6 +24,8 @@ module xpic_error_rotator (
   logic [1:0][22:0] held_carry;
   logic             rotated_enable;
   logic             rotated_clk;
+  logic [3:0]       shift;
+  logic [1:0][20:0] scaled;
 
   // cycle 15: e_r cos - e_i sin and e_r sin + e_i cos, with the error as the Booth multiplier
   xpic_booth_encoder #(
@@ -128,8 +131,19 @@ module xpic_error_rotator (
     .gated_clk(rotated_clk)
   );
 
-  always_ff @(posedge rotated_clk) begin
-    rotated <= {resolve[1].saturated, resolve[0].saturated};
+  // cycle 16: the LMS units take the rotated error times 2^(15 - k), so that their update keeps fixed bits and
+  // needs no shift after its carry-propagate add; k is at least 4, so the shift is at most 11
+  assign shift = ~step_exponent;
+
+  for (genvar c = 0; c < 2; c++) begin : scale
+    assign scaled[c] = {{11{resolve[c].saturated[9]}}, resolve[c].saturated} << shift;
   end
+
+  always_ff @(posedge rotated_clk) begin
+    rotated <= scaled;
+  end
+
+  // the packet decoder never lets k below 4, so the scaled error always fits in 21 bits
+  step_exponent_range: assert property (@(posedge clk) disable iff (reset) rotated_enable |-> step_exponent >= 4'd4);
 
 endmodule

@@ -10,8 +10,8 @@ module xpic_lms_unit #(
   input  logic [3:0]  step_exponent,
   input  logic        update_enable,
   input  logic        cancel,
-  input  logic [9:0]  rotated_error_i,
-  input  logic [9:0]  rotated_error_q,
+  input  logic [20:0] rotated_error_i,
+  input  logic [20:0] rotated_error_q,
   output logic [5:0]  read_address,
   input  logic [11:0] sample_i,
   input  logic [11:0] sample_q,
@@ -189,15 +189,16 @@ module xpic_lms_unit #(
 
   assign lms_step = encoded_step;
 
-  // product stage: the tap, aligned to u, enters the tree as one more row, and the digits are negated so the tree
-  // gives T = w 2^k + 2^(k-1) - 1 - u, whose floor over 2^k is w - rnd_k(u)
+  // product stage: the error arrives scaled by 2^s with s = 15 - k, the tap enters the tree as one more row at 2^15,
+  // and the digits are negated so the tree gives T = (w 2^k + 2^(k-1) - 1 - u) 2^s = w 2^15 + 2^14 - 2^s - u 2^s,
+  // whose floor over 2^15 is w - rnd_k(u): the result sits in fixed bits 35 to 15 whatever k is
   localparam int WIDTH = 36;
   localparam int ROWS = 2 * 6 + 2 + 1;
 
   logic [ROWS-1:0][WIDTH-1:0] rows_i;
   logic [ROWS-1:0][WIDTH-1:0] rows_q;
-  logic signed [WIDTH-1:0]    widened_i;
-  logic signed [WIDTH-1:0]    widened_q;
+  logic [3:0]                 shift;
+  logic [14:0]                rounding;
   logic [WIDTH-1:0]           aligned_i;
   logic [WIDTH-1:0]           aligned_q;
   logic [WIDTH-1:0]           partial_sum_i;
@@ -211,12 +212,11 @@ module xpic_lms_unit #(
   logic [WIDTH-1:0]           product_sum_q;
   logic [WIDTH-1:0]           product_carry_q;
   logic [2:0]                 product_step;
-  logic [3:0]                 product_exponent;
   logic                       product_update;
 
   // -u_i = -r_i x_i - r_q x_q
   xpic_booth_partial_products #(
-    .A_WIDTH(10),
+    .A_WIDTH(21),
     .DIGITS(6),
     .PRODUCTS(2),
     .OUT_WIDTH(WIDTH)
@@ -230,7 +230,7 @@ module xpic_lms_unit #(
 
   // -u_q = r_i x_q - r_q x_i
   xpic_booth_partial_products #(
-    .A_WIDTH(10),
+    .A_WIDTH(21),
     .DIGITS(6),
     .PRODUCTS(2),
     .OUT_WIDTH(WIDTH)
@@ -242,11 +242,11 @@ module xpic_lms_unit #(
     .rows(rows_q)
   );
 
-  // w 2^15 + 2^14 - 1 shifted down by 15 - k leaves w 2^k + 2^(k-1) - 1, and 15 - k is ~k
-  assign widened_i = {tap_i[19], tap_i, 1'b0, 14'h3fff};
-  assign widened_q = {tap_q[19], tap_q, 1'b0, 14'h3fff};
-  assign aligned_i = widened_i >>> ~encoded_exponent;
-  assign aligned_q = widened_q >>> ~encoded_exponent;
+  // 2^14 - 2^s below the tap, with s = 15 - k = ~k
+  assign shift = ~encoded_exponent;
+  assign rounding = 15'h4000 - (15'd1 << shift);
+  assign aligned_i = {tap_i[19], tap_i, rounding};
+  assign aligned_q = {tap_q[19], tap_q, rounding};
 
   xpic_compressor_tree #(
     .ROWS(ROWS + 1),
@@ -281,15 +281,12 @@ module xpic_lms_unit #(
     product_sum_q <= partial_sum_q;
     product_carry_q <= partial_carry_q;
     product_step <= encoded_step;
-    product_exponent <= encoded_exponent;
     product_update <= encoded_update;
   end
 
-  // update stage: resolve T, keep bits k + 20 down to k, saturate and write
+  // update stage: resolve T, keep bits 35 down to 15, saturate and write
   logic [WIDTH-1:0] updated_i;
   logic [WIDTH-1:0] updated_q;
-  logic [20:0]      scaled_i;
-  logic [20:0]      scaled_q;
 
   xpic_prefix_adder #(.WIDTH(WIDTH)) adder_i (
     .a(product_sum_i),
@@ -307,16 +304,13 @@ module xpic_lms_unit #(
     .carry_out()
   );
 
-  assign scaled_i = 21'(updated_i >> product_exponent);
-  assign scaled_q = 21'(updated_q >> product_exponent);
-
   xpic_tap_saturator saturator_i (
-    .value(scaled_i),
+    .value(updated_i[35:15]),
     .tap(write_i)
   );
 
   xpic_tap_saturator saturator_q (
-    .value(scaled_q),
+    .value(updated_q[35:15]),
     .tap(write_q)
   );
 
