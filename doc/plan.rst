@@ -295,12 +295,15 @@ In lane j, step i (0 to 5) handles tap t = 6j + i. For a symbol accepted in cycl
    * - LMS reads the sample of tap t
      - 15 + i
      - samples that arrived up to cycle 13 + i
-   * - LMS adds its update to tap t and writes it
-     - end of 18 + i
-     - the value the tap holds in cycle 18 + i
+   * - LMS reads tap t into its update
+     - 17 + i
+     - writes up to the end of cycle 16 + i
+   * - LMS writes tap t
+     - end of 19 + i
+     - the update formed from the value read in cycle 17 + i
 
 A symbol therefore sees all or none of an earlier symbol's update, and it sees the update exactly when the two
-strobes are at least 17 cycles apart. At the full rate the adaptation delay is 3 symbols. A frozen symbol (its
+strobes are at least 18 cycles apart. At the full rate the adaptation delay is 3 symbols. A frozen symbol (its
 configuration has freeze set) writes nothing.
 
 Tap clear
@@ -379,13 +382,15 @@ Cycle 0 is the strobe at the west edge. The table is for every TAPS, and is the 
    * - 14
      - ``main_out_*``, ``decision_*`` and ``error_*`` leave their registers
    * - 15, 16
-     - error rotated back by the conjugate phase
+     - error rotated back by the conjugate phase, rounded, saturated and scaled by 2^(15 - k)
    * - 15 to 20
      - LMS sample reads of step i through the captured pointer
    * - 17 to 22
      - update products of step i
    * - 18 to 23
-     - update scaled by 2^-k, added to tap 6j + i, saturated and written at the end of the cycle
+     - update of step i resolved by one prefix add
+   * - 19 to 24
+     - update of step i saturated and written to tap 6j + i at the end of the cycle
 
 Latencies
 ~~~~~~~~~
@@ -400,7 +405,7 @@ Latencies
      - 14 to 16
      - 19
    * - error out to the last tap written
-     - 10
+     - 11
      - 13
    * - main word in to main word out
      - 14
@@ -416,6 +421,12 @@ The products use radix-4 Booth partial products and a compressor tree. The MAC u
 accumulators in carry-save form, so their only carry-propagate add is the one in cycle 10. Every
 carry-propagate add uses one hand-written parallel-prefix adder module.
 
+The LMS update needs no shifter after its add. The error rotator registers r 2^(15 - k) as a 21-bit operand
+at cycle 16 (k is at least 4). The update tree sums the two Booth products of that operand, negated, and the tap
+row w 2^15 + 2^14 - 2^(15 - k). The floor of that sum over 2^15 equals w - rnd_k(u), so bits 35 to 15 of the
+36-bit add are the unsaturated tap for every k. The exponent at cycle 16 is the one the LMS units captured at
+cycle 14, since symbols are at least 6 cycles apart, and an assertion in the RTL checks it.
+
 The module is a Sklansky tree. In Hybrid Prefix Adder Architecture for Minimizing the Power Delay Product
 (Table I) Sklansky has log2 n levels and (n/2) log2 n nodes, and Han-Carlson has one level more with the same
 (n/2) log2 n nodes. Han-Carlson trades a level for a fanout of two and is used only where Sklansky's fanout
@@ -425,8 +436,8 @@ is used where the path has time for its extra levels.
 Interfaces
 ----------
 
-The ports, registers and the outcome of every collision on one resource are in the interface description
-(doc/interface.rst). Port delays count from the mean clock arrival at the block's registers at each corner,
+The ports, registers and the outcome of every collision on one resource are in the Milksnake-XPIC interface
+description. Port delays count from the mean clock arrival at the block's registers at each corner,
 because the top balances its tree against the block's insertion delay. The integration notes give the same
 convention.
 

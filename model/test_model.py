@@ -109,7 +109,7 @@ def check_update_visibility(spacing):
     out = [model.step(x) for x in stimulus(first + spacing + 40, events)]
     assert outputs_at(out, first + 14) == (1000, 0, 1, 0, 60, 4, 160, -256, 1)
     second = outputs_at(out, first + spacing + 14)
-    if spacing >= 17:
+    if spacing >= 18:
         # tap 0 becomes (-18432, 11264), operand (-72, 44), f = (-50, 80), g = (-50, 80)
         assert second[:2] == (950, 80), second
     else:
@@ -123,9 +123,9 @@ def check_lms_value():
     stim = stimulus(60, events)
     for c, x in enumerate(stim):
         model.step(x)
-        if c == 20 + 17:
-            assert model.tap_r[0] == 0 and model.tap_i[0] == 0
         if c == 20 + 18:
+            assert model.tap_r[0] == 0 and model.tap_i[0] == 0
+        if c == 20 + 19:
             assert (model.tap_r[0], model.tap_i[0]) == (-18432, 11264)
     assert model.tap_r[1:] == [0] * 11 and model.tap_i[1:] == [0] * 11
 

@@ -176,7 +176,7 @@ class XpicModel:
         self.pending_write = arrived
         self.write_taps(c)
         self.load_outputs(c)
-        self.words = [w for w in self.words if c - w.start < (13 if w.packet else 23)]
+        self.words = [w for w in self.words if c - w.start < (13 if w.packet else 24)]
         return visible
 
     def accept_word(self, c, inputs):
@@ -227,13 +227,13 @@ class XpicModel:
             if word.packet or word.freeze:
                 continue
             age = c - word.start
-            if not 18 <= age <= 23:
+            if not 19 <= age <= 24:
                 continue
             if word.cancel_from is not None and c >= word.cancel_from:
                 continue
-            i = age - 18
+            i = age - 19
             for lane in range(self.lanes):
-                tap, xr, xi = word.lms_samples[(age - 18) * self.lanes + lane]
+                tap, xr, xi = word.lms_samples[i * self.lanes + lane]
                 assert tap == 6 * lane + i
                 ur = word.rot_r * xr + word.rot_i * xi
                 ui = word.rot_i * xr - word.rot_r * xi

@@ -312,21 +312,21 @@ module xpic #(
 
   assign last_tap_written = &last_step_written;
 
-  // tap clears and resets of the last 9 cycles, for the check alone
-  logic [8:0] recent_clear;
-  logic [8:0] recent_reset;
+  // tap clears and resets of the last 10 cycles, for the check alone
+  logic [9:0] recent_clear;
+  logic [9:0] recent_reset;
 
   always_ff @(posedge clk) begin
-    recent_clear <= {recent_clear[7:0], tap_clear};
-    recent_reset <= {recent_reset[7:0], reset};
+    recent_clear <= {recent_clear[8:0], tap_clear};
+    recent_reset <= {recent_reset[8:0], reset};
   end
 
-  // the last tap is written exactly 9 cycles after the error leaves, inside the 13-cycle limit, unless a tap
-  // clear or a reset cancels the update first. A random start can only excuse a write, never demand one.
   // the error rotator scales the error by the exponent it sees at stage 16 and the LMS units capture theirs at
   // stage 14: symbols at least 6 cycles apart keep the register unchanged in between
   exponent_agreement: assert property (@(posedge clk) disable iff (reset) symbol_stage[16] |-> lms_step_exponent == $past(lms_step_exponent, 2));
 
-  error_to_tap_latency: assert property (@(posedge clk) disable iff (reset) $past(error_with_update, 9) |-> last_tap_written || tap_clear || (|recent_clear[7:0]) || (|recent_reset));
+  // the last tap is written exactly 10 cycles after the error leaves, inside the 13-cycle limit, unless a tap
+  // clear or a reset cancels the update first. A random start can only excuse a write, never demand one.
+  error_to_tap_latency: assert property (@(posedge clk) disable iff (reset) $past(error_with_update, 10) |-> last_tap_written || tap_clear || (|recent_clear[8:0]) || (|recent_reset));
 
 endmodule

@@ -33,6 +33,7 @@ module xpic_lms_unit #(
   logic       sampled_valid;
   logic       encoded_valid;
   logic       product_valid;
+  logic       resolved_valid;
   logic       control_enable;
   logic       control_clock;
   logic [5:0] first_address;
@@ -40,7 +41,7 @@ module xpic_lms_unit #(
   logic [2:0] next_step;
   logic       last_step;
 
-  assign control_enable = start | reading | sampled_valid | encoded_valid | product_valid | reset;
+  assign control_enable = start | reading | sampled_valid | encoded_valid | product_valid | resolved_valid | reset;
 
   clock_gate control_gate (
     .clk(clk),
@@ -78,10 +79,12 @@ module xpic_lms_unit #(
       sampled_valid <= 1'b0;
       encoded_valid <= 1'b0;
       product_valid <= 1'b0;
+      resolved_valid <= 1'b0;
     end else begin
       sampled_valid <= reading;
       encoded_valid <= sampled_valid;
       product_valid <= encoded_valid;
+      resolved_valid <= product_valid;
       if (start) begin
         reading <= 1'b1;
       end else if (reading) begin
@@ -284,9 +287,15 @@ module xpic_lms_unit #(
     product_update <= encoded_update;
   end
 
-  // update stage: resolve T, keep bits 35 down to 15, saturate and write
+  // resolve stage: one prefix add of T, of which bits 35 down to 15 are kept
   logic [WIDTH-1:0] updated_i;
   logic [WIDTH-1:0] updated_q;
+  logic             resolve_enable;
+  logic             resolve_clock;
+  logic [20:0]      resolved_i;
+  logic [20:0]      resolved_q;
+  logic [2:0]       resolved_step;
+  logic             resolved_update;
 
   xpic_prefix_adder #(.WIDTH(WIDTH)) adder_i (
     .a(product_sum_i),
@@ -304,17 +313,34 @@ module xpic_lms_unit #(
     .carry_out()
   );
 
+  assign resolve_enable = product_valid | reset;
+
+  clock_gate resolve_gate (
+    .clk(clk),
+    .enable(resolve_enable),
+    .test_enable(scan_en),
+    .gated_clk(resolve_clock)
+  );
+
+  always_ff @(posedge resolve_clock) begin
+    resolved_i <= updated_i[35:15];
+    resolved_q <= updated_q[35:15];
+    resolved_step <= product_step;
+    resolved_update <= product_update;
+  end
+
+  // write stage: saturate and write
   xpic_tap_saturator saturator_i (
-    .value(updated_i[35:15]),
+    .value(resolved_i),
     .tap(write_i)
   );
 
   xpic_tap_saturator saturator_q (
-    .value(updated_q[35:15]),
+    .value(resolved_q),
     .tap(write_q)
   );
 
-  assign write_enable = product_valid & product_update & ~cancel;
-  assign write_step = product_step;
+  assign write_enable = resolved_valid & resolved_update & ~cancel;
+  assign write_step = resolved_step;
 
 endmodule
