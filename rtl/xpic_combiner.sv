@@ -39,9 +39,17 @@ module xpic_combiner #(
     logic [ROWS-1:0][28:0] rows;
     logic [28:0]           sum;
     logic [28:0]           carry;
-    logic [28:0]           total;
-    logic                  unused_carry;
-    logic [18:0]           rounded;
+    logic [22:0]           low;
+    logic                  low_carry;
+    logic [5:0]            high_plain;
+    logic [5:0]            high_plus;
+    logic                  unused_plain;
+    logic                  unused_plus;
+    logic                  overflow_plain;
+    logic                  overflow_plus;
+    logic [5:0]            high;
+    logic                  overflow;
+    logic [13:0]           rounded;
     logic [13:0]           saturated;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : lane_rows
@@ -59,18 +67,46 @@ module xpic_combiner #(
       .carry(carry)
     );
 
+    // carry select on the top six bits, so that the overflow test runs beside the add
     xpic_prefix_adder #(
-      .WIDTH(29)
-    ) adder (
-      .a(sum),
-      .b(carry),
+      .WIDTH(23),
+      .TREE("han_carlson")
+    ) low_adder (
+      .a(sum[22:0]),
+      .b(carry[22:0]),
       .carry_in(1'b0),
-      .sum(total),
-      .carry_out(unused_carry)
+      .sum(low),
+      .carry_out(low_carry)
     );
 
-    assign rounded = total[28:10];
-    assign saturated = (rounded[18:13] == {6{rounded[13]}}) ? rounded[13:0] : {rounded[18], {13{~rounded[18]}}};
+    xpic_prefix_adder #(
+      .WIDTH(6)
+    ) high_adder (
+      .a(sum[28:23]),
+      .b(carry[28:23]),
+      .carry_in(1'b0),
+      .sum(high_plain),
+      .carry_out(unused_plain)
+    );
+
+    xpic_prefix_adder #(
+      .WIDTH(6)
+    ) high_carry_adder (
+      .a(sum[28:23]),
+      .b(carry[28:23]),
+      .carry_in(1'b1),
+      .sum(high_plus),
+      .carry_out(unused_plus)
+    );
+
+    // the rounded sum fits in 14 bits when its top six bits are equal
+    assign overflow_plain = (|high_plain) & ~(&high_plain);
+    assign overflow_plus = (|high_plus) & ~(&high_plus);
+    assign high = low_carry ? high_plus : high_plain;
+    assign overflow = low_carry ? overflow_plus : overflow_plain;
+
+    assign rounded = {high[0], low[22:10]};
+    assign saturated = overflow ? {high[5], {13{~high[5]}}} : rounded;
   end
 
   assign fir_enable = symbol_stage[10] | reset;

@@ -182,7 +182,8 @@ module xpic_sincos (
     assign y_shifted = $signed(y) >>> i;
 
     xpic_prefix_adder #(
-      .WIDTH(17)
+      .WIDTH(17),
+      .TREE("han_carlson")
     ) x_adder (
       .a(x),
       .b(y_shifted ^ {17{positive}}),
@@ -192,7 +193,8 @@ module xpic_sincos (
     );
 
     xpic_prefix_adder #(
-      .WIDTH(17)
+      .WIDTH(17),
+      .TREE("han_carlson")
     ) y_adder (
       .a(y),
       .b(x_shifted ^ {17{~positive}}),
