@@ -181,20 +181,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the cell whose scan input a net drives, or the output net of a one-input cell (the port buffer) it drives
-proc follow {net} {
-  upvar scan_in_pin scan_in_pin
+# the next scan flop or the chain's scan_out from a net, through buffers that repair may have put on the hop;
+# a flop output also drives functional one-input cells, so every such load is tried
+proc follow {net port depth} {
+  upvar #0 scan_in_pin scan_in_pin
+  if {$port in [$net getBTerms]} {
+    return [list port $port]
+  }
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq $scan_in_pin} {
       return [list flop [$iterm getInst]]
     }
+  }
+  if {$depth >= 4} {
+    return {}
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inputs [lmap it [[$iterm getInst] getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}]
     set outputs [lmap it [[$iterm getInst] getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}]
     if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
-      return [list net [[lindex $outputs 0] getNet]]
+      set found [follow [[lindex $outputs 0] getNet] $port [expr {$depth + 1}]]
+      if {[llength $found]} {
+        return $found
+      }
     }
   }
   return {}
@@ -204,19 +214,17 @@ set lengths {}
 set broken {}
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port [$block findBTerm "scan_out\[$chain\]"]
   set length 0
   set ends 0
   while {$net ne "NULL" && $length <= $scan_flops} {
-    if {[$block findBTerm "scan_out\[$chain\]"] in [$net getBTerms]} {
-      set ends 1
-      break
-    }
-    lassign [follow $net] kind next
+    lassign [follow $net $port 0] kind next
     if {$kind eq "flop"} {
       incr length
       set net [[$next findITerm $scan_out_pin] getNet]
-    } elseif {$kind eq "net"} {
-      set net $next
+    } elseif {$kind eq "port"} {
+      set ends 1
+      break
     } else {
       break
     }

@@ -12,6 +12,11 @@ pad_hot_spot
 detailed_placement
 improve_placement
 optimize_mirroring
+
+# legalization moves the repaired cells, so setup is repaired again at their legal positions
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
