@@ -88,7 +88,9 @@ shown, the fix that the specification now carries, and the test or run that cove
        Sklansky both have (n/2) log2 n nodes.
      - Sklansky is the default. Han-Carlson is used only where fanout limits timing, and Brent-Kung where wiring
        binds and the path has time.
-     - Specification, section Arithmetic structure. No adder has moved yet.
+     - Specification, section Arithmetic structure. The CORDIC iteration adds and the lane-sum add moved to
+       Han-Carlson where placed IHP timing showed buffered Sklansky fanout (runs ihp-place-4 and ihp-place-6).
+       scripts/prove_adder.sh proves both trees at every width used.
 
 The budget reviewer's estimate of the complex-product stage (Booth tree and a 25-bit add in one cycle at the
 ASAP7 slow corner) was not a fault. The MAC units keep products and accumulators in carry-save form, so that

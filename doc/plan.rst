@@ -433,6 +433,80 @@ The module is a Sklansky tree. In Hybrid Prefix Adder Architecture for Minimizin
 limits timing. Where wiring binds, Sklansky stays, or Brent-Kung (2n - 2 - log2 n nodes, 2 log2 n - 2 levels)
 is used where the path has time for its extra levels.
 
+Size and floorplan
+------------------
+
+TAPS is 12 in both kits. It is the RTL's default, so that the testbench verifies the RTL that each level
+builds. The cell counts of the synthesized netlists, split by unit, give the count at the other sizes: the
+lanes scale with TAPS/6, the sample buffer with TAPS + 24 entries and the tap bank with TAPS, and the rest is
+fixed. The placed counts scale from the synthesized ones by the ratio measured at TAPS = 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Target placed cells
+     - TAPS = 6
+     - TAPS = 12 (measured)
+     - TAPS = 18
+   * - ASAP7
+     - 45,000
+     - about 35,400
+     - 49,677
+     - about 64,000
+   * - IHP
+     - 29,000
+     - about 52,800
+     - 74,801
+     - about 96,800
+
+TAPS = 12 is nearest in ASAP7, whose netlist has 49,103 cells against the 90,000 planned for the size check. In IHP every size is far above the first estimate of 29,000, because its cells
+have fewer inputs, every scan flop without a reset takes a tie cell, and repair adds buffers. The IHP netlist
+at TAPS = 12 has 59,114 cells (6,358 of them synthesis buffers, removed at the floorplan) against the 58,000
+planned for the size check.
+
+The outline is a 2:1 rectangle sized from the cell area after the synthesis buffers are removed, at 62%
+utilization of the core. The figures below are from runs asap7-place-2 and ihp-place-8 and are not frozen yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Cell area at the floorplan
+     - Core
+     - Die
+     - Placed cell area
+     - Placed utilization
+   * - ASAP7
+     - 6,619 um2
+     - 146.99 x 72.63 um
+     - 149.58 x 74.79 um
+     - 6,753 um2
+     - 63.6%
+   * - IHP
+     - 917,292 um2
+     - 1,724.2 x 858.1 um
+     - 1,746.4 x 873.2 um
+     - 971,827 um2
+     - 65.7%
+
+Pins are placed by interface. The west edge carries, from north to south, the main stream, the phase and the
+cross-polarized samples, and the east edge the main stream and then the decision and error. Each
+``main_out_*`` pin sits at the height of its ``main_in_*`` partner, so that instances abut in a column. ``clk``
+is at the middle of the north edge, and ``rst_n``, ``instance_id``, ``scan_en`` and the scan ports are on the
+south edge. Horizontal pins are on M4 (ASAP7) and Metal3 (IHP), vertical pins on M5 and Metal2.
+
+Signals route on M2 to M6 (ASAP7) and Metal2 to Metal5 (IHP), and the layers above belong to the chip. The
+ASAP7 grid has rails on M1 and M2, vertical M5 straps 0.12 um wide and horizontal M6 straps 0.288 um wide,
+both at a pitch of 5.4 um, and the supply pins on M6. The IHP grid has Metal1 rails and vertical TopMetal1
+straps 2.2 um wide at a pitch of 75.6 um, which carry the supply pins. TopMetal2 is left to the chip.
+
+Global placement runs at a target density of 0.70. The cells of the sample buffer and the tap bank, found by
+name, are padded by one site on each side, which lowers the density of that hot spot. Setup is repaired at
+the placement estimate, the placement is legalized, and setup is repaired again at the legal positions. The
+flops are swapped to scan flops after synthesis and stitched into 8 chains after global placement, each
+chain a strip of the flops ordered from west to east.
+
 Interfaces
 ----------
 

@@ -11,7 +11,7 @@ Result
 ------
 
 Setup WNS after detailed placement improved from -0.90 ns (ihp-place-2) to -0.382 ns, and TNS from about
--300 ns to -85.4 ns, for 74,105 placed cells and 960,970 um2 at 65.6% of the core. Hold at the fast corner
+-300 ns to -85.4 ns, for 74,105 placed cells and 960,970 um2 at 65.6% of the core. Hold at the slow corner
 was +0.213 ns before the clock tree.
 
 The worst path is still the LMS update of lane 1, now without the shifter (slow corner, ideal clock, from

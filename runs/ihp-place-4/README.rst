@@ -12,7 +12,7 @@ Result
 
 The LMS update left the list of failing paths, and TNS fell from -85.4 ns to -17.2 ns. WNS got worse, from
 -0.382 ns to -0.696 ns, on the lane-sum add of the combiner (cycle 10), which ihp-place-3 had at -0.183 ns.
-74,456 placed cells, 967,638 um2, 65.6% of the core. Hold at the fast corner +0.236 ns.
+74,456 placed cells, 967,638 um2, 65.6% of the core. Hold at the slow corner +0.236 ns.
 
 ::
 

@@ -1,0 +1,128 @@
+Runs
+====
+
+Each row is one build of a kit. Setup figures are at the slow corner (ASAP7 SS, IHP slow) in mode ``func``
+with 5% derates and the setup uncertainty, before the clock tree (ideal clock), from
+``make report STAGE=3_place MODE=func``. Hold figures are at the fast corner. A run that decided something has a
+record in the folder of its name, with the placed layout picture and report lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+   * - asap7-place-1
+     - working tree
+     - detailed placement
+     - -0.0036
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - 6,608 (synthesis)
+     - 62%
+   * - asap7-place-2
+     - 48e9158
+     - detailed placement
+     - +0.0355
+     - 0
+     - -0.00225
+     - not routed
+     - not routed
+     - 6,753
+     - 63.6%
+   * - ihp-place-1
+     - working tree
+     - detailed placement
+     - -2.80
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - 1.03e6 (synthesis)
+     - 62%
+   * - ihp-place-2
+     - working tree
+     - detailed placement
+     - -0.90
+     - about -300
+     - n/a
+     - not routed
+     - not routed
+     - about 970,000
+     - 65%
+   * - ihp-place-3
+     - 80e7259
+     - detailed placement
+     - -0.382
+     - -85.4
+     - +0.213 (slow)
+     - not routed
+     - not routed
+     - 960,970
+     - 65.6%
+
+   * - ihp-place-4
+     - e712993
+     - detailed placement
+     - -0.696
+     - -17.2
+     - +0.236 (slow)
+     - not routed
+     - not routed
+     - 967,638
+     - 65.6%
+   * - ihp-place-5
+     - working tree
+     - detailed placement
+     - -0.60
+     - -17.4
+     - n/a
+     - not routed
+     - not routed
+     - about 968,000
+     - 66%
+   * - ihp-place-6
+     - working tree
+     - detailed placement
+     - -0.749
+     - -11.4
+     - +0.283 (slow)
+     - not routed
+     - not routed
+     - 966,190
+     - 65.4%
+   * - ihp-place-7
+     - working tree
+     - detailed placement
+     - -0.75
+     - -11.4
+     - n/a
+     - not routed
+     - not routed
+     - 966,190
+     - 65%
+   * - ihp-place-8
+     - 248b192, 48e9158
+     - detailed placement
+     - -0.025
+     - -0.122
+     - +0.087
+     - not routed
+     - not routed
+     - 971,827
+     - 65.7%
+Runs marked 'working tree' were made from states that were never committed as such. The first three have no
+record. ihp-place-5 to 7 differ from their neighbours by one change each, given in the ihp-place-8 record. In
+asap7-place-1 the east main pins missed their west partners, because the pin script looked names up by glob
+(``main_in_i[1]`` matched ``main_in_i[13]``), and the floorplan check failed on the offset. ihp-place-1 mapped
+with ABC's area script, which built the prefix adders as ripple chains. ihp-place-2 mapped with the speed
+script and left the LMS update (add, shift by the step exponent, saturation and tap write) 0.9 ns short.
