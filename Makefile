@@ -33,7 +33,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	$(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1).log
 endef
 
-.PHONY: FORCE synth scan floorplan pins pdn global_place stitch place report image check early picture function ci clean
+.PHONY: FORCE synth scan floorplan pins pdn global_place stitch place cts grt route fill eco final signoff report image check early picture function ci clean
 
 # synthesis by ORFS
 ORFS_WORK = $(BUILD_DIR)/orfs
@@ -77,6 +77,46 @@ global_place: $(BUILD)/3_1_global_place.odb
 stitch: $(BUILD)/3_2_stitch.odb
 place: $(BUILD)/3_place.odb
 
+# clock tree, routing and the final views
+$(eval $(call stage,4_cts,$(BUILD)/3_place.sum flow/scripts/report_stage.tcl,flow/scripts/cts.tcl))
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb
+
+$(eval $(call stage,5_1_grt,$(BUILD)/4_cts.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl,flow/scripts/global_route.tcl))
+$(eval $(call stage,5_2_drt,$(BUILD)/5_1_grt.sum flow/scripts/routing.tcl,flow/scripts/detail_route.tcl))
+$(eval $(call stage,6_1_fill,$(BUILD)/5_2_drt.sum,flow/scripts/fill.tcl))
+$(eval $(call stage,6_2_eco,$(BUILD)/6_1_fill.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl,flow/scripts/eco.tcl))
+$(eval $(call stage,6_final,$(BUILD)/6_2_eco.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl,flow/scripts/final.tcl))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb
+$(BUILD)/5_2_drt.odb: $(BUILD)/5_1_grt.odb
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_2_drt.odb
+$(BUILD)/6_2_eco.odb: $(BUILD)/6_1_fill.odb
+$(BUILD)/6_final.odb: $(BUILD)/6_2_eco.odb
+
+# the technology file reads its LEFs relative to the DEF: streamed from another folder, the GDS loses its vias
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD)/stream/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)/stream \
+	  --map-files $(STREAM_MAPS)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/stream/6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(BUILD)/stream/6_final.gds \
+	  -rd tech_file=$(BUILD)/stream/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/6_final_gds.log
+	mv $(BUILD)/stream/6_final.gds $@
+
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_drt.odb
+fill: $(BUILD)/6_1_fill.odb
+eco: $(BUILD)/6_2_eco.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+
+# sign-off of the final layout; the configuration reads build/flow/KIT
+signoff: final
+	test "$(abspath $(BUILD))" = "$(abspath build/flow/$(KIT))" || \
+	  { echo "signoff/xpic_$(KIT).toml reads build/flow/$(KIT), not $(BUILD)"; exit 1; }
+	signoff run signoff/xpic_$(KIT).toml --out build/signoff/final_$(KIT)
+
 # timing of a placed database in a sign-off mode, by corner
 MODE ?= func
 STAGE ?= 3_place
@@ -101,8 +141,11 @@ picture: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/xpic_$(KIT).toml --early $(BUILD)/3_place.odb --out build/signoff/early_$(KIT)
 
-# bench, coverage and mutants on the RTL
+# adder proofs, model self-test, then bench, coverage and mutants on the RTL
 function:
+	scripts/prove_adder.sh
+	cd model && python3 test_model.py
+	python3 model/gen_cases.py > /dev/null && git diff --exit-code --stat tests/cases
 	signoff run signoff/xpic_asap7.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function_asap7
 	signoff run signoff/xpic_ihp.toml --only lock,design,bench -j 2 --out build/signoff/function_ihp
 
@@ -118,3 +161,116 @@ ci: function
 
 clean:
 	rm -rf $(BUILD)
+
+# own checks of a database as it stands, the final one unless STAGE is given
+CHECK_STAGE = $(if $(filter file,$(origin STAGE)),6_final,$(STAGE))
+CHECKS = $(BUILD)/checks/$(CHECK_STAGE)
+
+.PHONY: scan_shift reset_x vt_share
+
+scan_shift:
+	taskset -c $(CPUS) scripts/scan_shift.sh $(BUILD)/$(CHECK_STAGE).odb $(BUILD)/scan_chains.txt $(CHECKS)/scan_shift
+
+reset_x:
+	taskset -c $(CPUS) scripts/reset_x.sh $(BUILD)/$(CHECK_STAGE).odb $(CHECKS)/reset_x
+
+vt_share:
+	mkdir -p $(CHECKS)
+	ODB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) scripts/vt_share.tcl 2>&1 | tee $(CHECKS)/vt_share.log
+
+# hand-off views of the routed block: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF at each corner
+VIEWS = $(BUILD)/views
+VIEW_STAGE ?= 6_final
+VIEW_CORNERS = slow typical fast
+VIEW_CLOCK = clk
+export LIBERTY_TYPICAL ?= $(subst _SS_,_TT_,$(subst slow_1p08V_125C,typ_1p20V_25C,$(LIBERTY_SLOW)))
+ifeq ($(KIT),asap7)
+VIEW_NAME_slow = SS
+VIEW_NAME_typical = TT
+VIEW_NAME_fast = FF
+CAPACITANCE_SCALE_slow = 1
+CAPACITANCE_SCALE_typical = 1
+CAPACITANCE_SCALE_fast = 1
+CLOCK_INSERTION_PS = 350
+CLOCK_SKEW_PS = 80
+VIEW_TOLERANCE_PS = 10
+else
+VIEW_NAME_slow = slow_1p08V_125C
+VIEW_NAME_typical = typ_1p20V_25C
+VIEW_NAME_fast = fast_1p32V_m40C
+# the kit's extraction rules are nominal; slow and fast scale capacitance by the spread of its other rule sets
+CAPACITANCE_SCALE_slow = 1.12
+CAPACITANCE_SCALE_typical = 1
+CAPACITANCE_SCALE_fast = 0.88
+CLOCK_INSERTION_PS = 2700
+CLOCK_SKEW_PS = 500
+VIEW_TOLERANCE_PS = 60
+endif
+VIEW_NAMES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME_$(corner)))
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .lef .v _func.sdc _shift.sdc \
+  $(foreach name,$(VIEW_NAMES),_$(name).lib _$(name).spef))
+
+.PHONY: views clock
+
+$(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/$(VIEW_STAGE).gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME).v: $(BUILD)/$(VIEW_STAGE).odb
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/$(VIEW_STAGE).v $@
+
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: constraints/$(KIT)/%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME).lef: $(BUILD)/$(VIEW_STAGE).odb scripts/lef_abstract.tcl
+	mkdir -p $(VIEWS)
+	ODB=$< LEF_VIEW=$@ $(OPENROAD) scripts/lef_abstract.tcl 2>&1 | tee $(VIEWS)/lef_abstract.log
+
+$(VIEWS)/$(DESIGN_NAME).spef: $(BUILD)/$(VIEW_STAGE).odb scripts/extract_spef.tcl
+	mkdir -p $(VIEWS)
+	ODB=$< SPEF=$@ EXTRACTION_RULES=$(RCX_RULES) $(OPENROAD) scripts/extract_spef.tcl 2>&1 | tee $(VIEWS)/extract_spef.log
+
+# each corner in a session of its own
+define view_corner
+$(VIEWS)/$(DESIGN_NAME)_$(2).spef: $(VIEWS)/$(DESIGN_NAME).spef
+	awk -v scale=$(3) '!scaled && /^\*C_UNIT/ {$$$$2 = $$$$2 * scale; scaled = 1} 1' $$< > $$@
+
+$(VIEWS)/$(DESIGN_NAME)_$(2).lib: $(VIEWS)/$(DESIGN_NAME)_$(2).spef constraints/$(KIT)/view.sdc scripts/liberty_views.tcl \
+  scripts/view_session.tcl scripts/port_arcs.tcl
+	ODB=$(BUILD)/$(VIEW_STAGE).odb SPEF=$$< SDC=constraints/$(KIT)/view.sdc TIMING_CORNER=$(1) CORNER_NAME=$(2) \
+	  CLOCK_PORT=$(VIEW_CLOCK) LIBERTY_VIEW=$$@ $(OPENROAD) scripts/liberty_views.tcl 2>&1 | tee $(VIEWS)/liberty_$(2).log
+
+$(VIEWS)/check/liberty_$(2).log: $(VIEWS)/$(DESIGN_NAME)_$(2).lib scripts/compare_liberty.tcl scripts/compare_liberty.py \
+  scripts/port_arcs.tcl
+	mkdir -p $(VIEWS)/check
+	ODB=$(BUILD)/$(VIEW_STAGE).odb SPEF=$(VIEWS)/$(DESIGN_NAME)_$(2).spef SDC=constraints/$(KIT)/view.sdc \
+	  TIMING_CORNER=$(1) CLOCK_PORT=$(VIEW_CLOCK) ARCS=$(VIEWS)/check/block_$(2).arcs \
+	  $(OPENROAD) scripts/compare_liberty.tcl > $(VIEWS)/check/block_$(2).log 2>&1
+	$(PYTHON_EXE) scripts/compare_liberty.py wrapper $$< $(VIEWS)/check/$(DESIGN_NAME)_view_$(2).v
+	VIEW=$$< WRAPPER=$(VIEWS)/check/$(DESIGN_NAME)_view_$(2).v SDC=constraints/$(KIT)/view.sdc CLOCK_PORT=$(VIEW_CLOCK) \
+	  ARCS=$(VIEWS)/check/view_$(2).arcs taskset -c $(CPUS) sta -no_init -no_splash -exit scripts/compare_liberty.tcl \
+	  > $(VIEWS)/check/view_$(2).log 2>&1
+	$(PYTHON_EXE) scripts/compare_liberty.py compare $$< $(VIEWS)/check/block_$(2).arcs $(VIEWS)/check/view_$(2).arcs \
+	  $(VIEW_TOLERANCE_PS) > $$@.new; status=$$$$?; mv $$@.new $$@; tail -3 $$@; exit $$$$status
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner),$(VIEW_NAME_$(corner)),$(CAPACITANCE_SCALE_$(corner)))))
+
+$(VIEWS)/check/abstract.log: $(VIEWS)/$(DESIGN_NAME).lef $(foreach name,$(VIEW_NAMES),$(VIEWS)/$(DESIGN_NAME)_$(name).lib) \
+  scripts/check_abstract.py
+	mkdir -p $(VIEWS)/check
+	$(PYTHON_EXE) scripts/check_abstract.py $(filter %.lef %.lib,$^) > $@.new; status=$$?; mv $@.new $@; cat $@; exit $$status
+
+views: $(VIEW_FILES) $(VIEWS)/check/abstract.log $(foreach name,$(VIEW_NAMES),$(VIEWS)/check/liberty_$(name).log)
+
+# insertion delay and skew at the register clock pins of a stage, every corner; the views' parasitics once routed
+CLOCK_STAGE ?= $(VIEW_STAGE)
+clock_spef = $(if $(filter $(VIEW_STAGE),$(CLOCK_STAGE)),$(VIEWS)/$(DESIGN_NAME)_$(VIEW_NAME_$(1)).spef)
+clock: $(foreach corner,$(VIEW_CORNERS),$(call clock_spef,$(corner)))
+	status=0; $(foreach corner,$(VIEW_CORNERS),\
+	  ODB=$(BUILD)/$(CLOCK_STAGE).odb SPEF=$(call clock_spef,$(corner)) SDC=constraints/$(KIT)/func.sdc \
+	  TIMING_CORNER=$(corner) CLOCK_PORT=$(VIEW_CLOCK) CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) \
+	  CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) $(OPENROAD) scripts/clock_tree.tcl \
+	  > $(BUILD)/clock_$(CLOCK_STAGE)_$(corner).log 2>&1 || status=1; \
+	  grep -E "^(clock |insertion|skew|CLOCK )" $(BUILD)/clock_$(CLOCK_STAGE)_$(corner).log;) exit $$status

@@ -52,3 +52,46 @@ export FAST_VT_CELLS = *_ASAP7_75t_SL
 # routing: signal layers, the chip owns the layers above
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# clock tree: clock gates sized by the registers that they drive (up to N registers, then size),
+# trunks estimated on M5 (19 ohm/um, the platform's clock estimate is 51), a BUFx12 tree
+export CLOCK_GATE_SIZES = 16 x1 32 x2 64 x3 128 x4 100000 x5
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_BUFFER_DISTANCE = 60
+
+# clock tree: gated branches balanced by delay buffers in front of their gates (step: the buffer's delay
+# there at the slow corner, ps)
+export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
+export CTS_DELAY_STEP = 14.5
+export CTS_BALANCE_ROUNDS = 8
+
+# clock tree: timing repair margins (ps) at both corners
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# global route: the tree's trunks on M4 to M6, the platform's adjustment on every signal layer
+export CLOCK_ROUTING_LAYERS = M4-M6
+export ROUTING_ADJUSTMENTS = M2-M6 0.25
+
+# global and detailed route: the kit has no antenna rules
+export ANTENNA_DIODE =
+export ANTENNA_MARGIN = 0
+export DETAILED_ROUTE_ITERATIONS = 64
+
+# fill: the filler next to a cell must share its threshold-voltage implant, so each flavour has its own
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# extraction for the repair after routing and the final views
+export RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# stream-out: technology file, LEFs and cell layouts of the three threshold voltages
+export KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+export STREAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export STREAM_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export STREAM_MAPS =

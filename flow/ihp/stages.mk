@@ -45,3 +45,48 @@ export FAST_VT_CELLS = none
 # routing: signal layers, the chip owns the layers above
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# clock tree: the kit has one clock gate size, and the clock_gate wrapper drives its registers through
+# a buffer; Liberty's fanout limit of 8 binds the tree too, so leaves take 8 registers at most
+export CLOCK_GATE_SIZES =
+export CTS_WIRE_LAYER = Metal4
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_8
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+# the root's trunks across the 1.7 mm die need repeaters 200 um apart: at 100 um, eight of them gave
+# 2.6 ns of insertion at the slow corner
+export CTS_BUFFER_DISTANCE = 200
+
+# clock tree: gated branches balanced by delay buffers in front of their gates (step: the buffer's delay
+# there at the slow corner, ns)
+export CTS_DELAY_BUFFER = sg13g2_buf_2
+export CTS_DELAY_STEP = 0.1
+export CTS_BALANCE_ROUNDS = 6
+
+# clock tree: timing repair margins (ns) at both corners
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0.05
+
+# global route: the tree's trunks on Metal3 to Metal5; Metal2 and Metal3 kept loose, which shortens
+# detailed routing on this kit
+export CLOCK_ROUTING_LAYERS = Metal3-Metal5
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# global and detailed route: antenna diodes
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export DETAILED_ROUTE_ITERATIONS = 64
+
+# fill: decap cells placed after detailed routing break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# extraction for the repair after routing and the final views
+export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# stream-out: technology file, LEFs, cell layouts and layer map
+export KLAYOUT_TECH = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+export STREAM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+export STREAM_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+export STREAM_MAPS = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map

@@ -1,0 +1,113 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/report_stage.tcl
+load_design 3_place.odb
+
+# clock gates sized by the registers that they drive, so that a gate adds no more delay than a tree buffer
+set sized 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CELLS)"] {
+  if {$::env(CLOCK_GATE_SIZES) eq ""} break
+  set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == $::env(CLOCK_GATE_OUTPUT)"]]
+  set fanout [llength [get_pins -of_objects $gated -filter "direction == input"]]
+  foreach {limit size} $::env(CLOCK_GATE_SIZES) {
+    if {$fanout <= $limit} break
+  }
+  set master [regsub {x[0-9]+_} [get_property $gate ref_name] "${size}_"]
+  if {$master ne [get_property $gate ref_name]} {
+    replace_cell $gate [lindex [get_lib_cells */$master] 0]
+    incr sized
+  }
+}
+utl::info FLW 611 "$sized clock gates resized by fanout"
+
+# clock wires are estimated on the layer that carries the tree's trunks
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+  -balance_levels -repair_clock_nets
+
+# port budgets follow the tree: the constraints are read again, now against the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_stage "4_cts tree"
+
+# registers behind a clock gate, through the tree's buffers
+proc branch_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set lib_cell [lindex [get_lib_cells */[get_property $cell ref_name]] 0]
+    if {[$lib_cell is_buffer] || [$lib_cell is_inverter]} {
+      set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {$output ne ""} {
+        lappend sinks {*}[branch_sinks $output]
+      }
+    } else {
+      lappend sinks [get_full_name $pin]
+    }
+  }
+  return $sinks
+}
+
+# the tree builder balances the gated branches on its own delay model, which left their mean register
+# arrivals up to 80 ps apart at the slow corner: each branch that is early by more than half a delay
+# buffer gets one more in front of its gate, against the latest branch as built
+set branches {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CELLS)"] {
+  set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == $::env(CLOCK_GATE_OUTPUT)"]]
+  dict set branches [get_full_name $gate] [branch_sinks $gated]
+}
+set delay_cell [lindex [get_lib_cells */$::env(CTS_DELAY_BUFFER)] 0]
+set step [expr {$::env(CTS_DELAY_STEP) * [sta::time_ui_sta 1.0]}]
+set count 0
+for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    dict set arrivals [get_full_name $pin] [dict get $corners slow]
+  }
+  set means {}
+  dict for {gate sinks} $branches {
+    set times {}
+    foreach pin $sinks {
+      if {[dict exists $arrivals $pin]} {
+        lappend times [dict get $arrivals $pin]
+      }
+    }
+    dict set means $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  set inserted 0
+  dict for {gate mean} $means {
+    if {$target - $mean > $step / 2} {
+      incr count
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $gate/CLK] \
+        -buffer_name clock_delay_$count -net_name clock_delay_$count
+      incr inserted
+    }
+  }
+  utl::info FLW 612 "balancing round $round: $inserted delay buffers"
+  if {!$inserted} break
+  estimate_parasitics -placement
+}
+pad_hot_spot
+detailed_placement
+estimate_parasitics -placement
+report_stage "4_cts balanced"
+
+# setup, then hold, at both corners
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_stage "4_cts repaired"
+save_design 4_cts.odb

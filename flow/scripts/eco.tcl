@@ -1,0 +1,83 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/report_stage.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/routing.tcl
+set ::clock_tree_built 1
+load_design 6_1_fill.odb
+release_scan_enable_setup
+
+extract_routed $::env(BUILD_DIR)/6_2_eco_before.spef
+report_stage "6_2_eco extracted"
+
+set failing {}
+foreach corner [sta::scenes] {
+  foreach side {max min} {
+    if {[sta::worst_slack_scene $corner $side] < 0} {
+      lappend failing "$corner $side"
+    }
+  }
+}
+if {![llength $failing]} {
+  utl::info FLW 621 "no setup or hold violation at the extracted parasitics, nothing to change"
+  save_design 6_2_eco.odb
+  exit
+}
+utl::info FLW 622 "repairing [join $failing {, }] at the extracted parasitics"
+
+# cells as they stand, to find those that the repair adds, resizes or moves
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# buffers only inserted and cells only resized, so that no untouched cell changes its nets
+set_routing_rules
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+pad_hot_spot
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# every net on a new, resized or moved cell loses its wires and is routed again
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 623 "[dict size $nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(BUILD_DIR)/6_2_eco_drt.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+extract_routed $::env(BUILD_DIR)/6_2_eco.spef
+report_stage "6_2_eco repaired"
+save_design 6_2_eco.odb
