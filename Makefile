@@ -149,11 +149,15 @@ function:
 	signoff run signoff/xpic_asap7.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function_asap7
 	signoff run signoff/xpic_ihp.toml --only lock,design,bench -j 2 --out build/signoff/function_ihp
 
+CI_THREADS ?= 7
+CI_CPUS_ASAP7 ?= 0-6
+CI_CPUS_IHP ?= 7-13
+
 # the checks of every landing: function, then both kits placed side by side on their own cores
 ci: function
 	mkdir -p build
-	$(MAKE) KIT=asap7 THREADS=7 CPUS=0-6 place check early > build/ci_asap7.log 2>&1 & asap7=$$!; \
-	$(MAKE) KIT=ihp THREADS=7 CPUS=7-13 place check early > build/ci_ihp.log 2>&1 & ihp=$$!; \
+	$(MAKE) KIT=asap7 THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_ASAP7) place check early > build/ci_asap7.log 2>&1 & asap7=$$!; \
+	$(MAKE) KIT=ihp THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_IHP) place check early > build/ci_ihp.log 2>&1 & ihp=$$!; \
 	wait $$asap7; asap7_status=$$?; wait $$ihp; ihp_status=$$?; \
 	grep -hE "^(ok|FAIL) |CHECK|^(PASS|FAIL|ERROR) |SIGNOFF|worst slack|tns max|Design area" build/ci_asap7.log build/ci_ihp.log; \
 	echo "asap7 flow exit $$asap7_status, ihp flow exit $$ihp_status"; \
