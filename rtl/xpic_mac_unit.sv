@@ -266,4 +266,8 @@ module xpic_mac_unit #(
     acc_carry_i <= total_carry_i;
   end
 
+  // the combiner reads the totals in the cycle after the last product, so the gate must hold them until the
+  // next symbol's first product
+  totals_held: assert property (@(posedge clk) disable iff (reset) !product_valid |=> $stable({acc_sum_r, acc_carry_r, acc_sum_i, acc_carry_i}));
+
 endmodule
