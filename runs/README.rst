@@ -4,7 +4,9 @@ Runs
 Each row is one build of a kit. Setup figures are at the slow corner (ASAP7 SS, IHP slow) in mode ``func``
 with 5% derates and the setup uncertainty, before the clock tree (ideal clock), from
 ``make report STAGE=3_place MODE=func``. Hold figures are at the fast corner. A run that decided something has a
-record in the folder of its name, with the placed layout picture and report lines.
+record in the folder of its name, with the placed layout picture and report lines. The IHP placement depends on
+the thread count: the CI's validation run of commit ba90cb7 at 3 threads placed IHP at -0.14 ns (TNS -20.4
+ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures at 3 and 5 threads.
 
 .. list-table::
    :header-rows: 1
