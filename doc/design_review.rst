@@ -20,8 +20,9 @@ shown, the fix that the specification now carries, and the test or run that cove
        into 40 flops about 175 ps, IHP slgcp_1 0.55 to 1.0 ns), against skew limits of 80 ps and 0.5 ns.
      - The tree is balanced at the register clock pins through the gates. ASAP7 gates are sized by load, and
        the IHP wrapper drives its registers through a clock buffer.
-     - Not built yet: the clock tree stage and the project's clock script (insertion and skew at the register
-       pins at every corner, both kits).
+     - The clock tree stage (flow/scripts/cts.tcl) and scripts/clock_tree.tcl, which measures insertion and
+       skew at the register clock pins at every corner (``make clock``). The first ASAP7 tree read 289 ps of
+       insertion and 39 ps of skew at SS with estimated parasitics. The routed figures of both kits are open.
    * - DR-2
      - medium
      - At the full rate a packet has no free slot. Delaying symbols to insert one shifts every later window by
@@ -53,7 +54,9 @@ shown, the fix that the specification now carries, and the test or run that cove
      - low
      - A registered ``scan_en`` either puts a scan flop on the enable or delays shift by one edge.
      - ``clk``, ``scan_en`` and ``scan_in`` are not registered. ``scan_en`` is timed in ``shift`` mode.
-     - Not built yet: the scan shift simulation through every chain on the final netlist of both kits.
+     - scripts/scan_shift.sh (``make scan_shift``) shifts a random stream through every chain of a netlist
+       written from the database. It passes on the placed netlists of both kits; the final netlists are
+       open.
    * - DR-7
      - low
      - Samples 7 cycles apart are legal under "at most one every 3" and give a latency of 20 cycles. The effect
