@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 # buffers only inserted and cells only resized, so that no untouched cell changes its nets
+# the router's session starts ahead of the repair, whose changes it records
 set_routing_rules
 remove_fillers
 global_route -start_incremental

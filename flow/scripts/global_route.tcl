@@ -11,12 +11,13 @@ global_route -congestion_report_file $::env(BUILD_DIR)/5_1_grt_congestion.rpt -v
 estimate_parasitics -global_routing
 report_stage "5_1_grt routed"
 
-# repair at the routed parasitics, with the changed nets routed again
-global_route -start_incremental
+# repair at the routed parasitics, with the changed nets routed again after legalization;
+# repair_timing inside an incremental routing session overflowed an edge's usage count (GRT-0228/0229)
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 pad_hot_spot
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_grt_congestion_repair.rpt
 
