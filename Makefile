@@ -33,7 +33,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	$(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1).log
 endef
 
-.PHONY: FORCE synth scan floorplan pins pdn global_place stitch place cts grt route fill eco final signoff report image check early picture function ci clean
+.PHONY: FORCE synth scan floorplan pins pdn global_place stitch place cts grt route fill eco final signoff own_checks report image check early picture function ci clean
 
 # synthesis by ORFS
 ORFS_WORK = $(BUILD_DIR)/orfs
@@ -115,7 +115,18 @@ final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 signoff: final
 	test "$(abspath $(BUILD))" = "$(abspath build/flow/$(KIT))" || \
 	  { echo "signoff/xpic_$(KIT).toml reads build/flow/$(KIT), not $(BUILD)"; exit 1; }
-	signoff run signoff/xpic_$(KIT).toml --out build/signoff/final_$(KIT)
+	status=0; signoff run signoff/xpic_$(KIT).toml --out build/signoff/final_$(KIT) || status=1; \
+	  $(MAKE) -k KIT=$(KIT) own_checks || status=1; exit $$status
+
+# the project's own checks of the final layout as it stands, each run even when another fails
+own_checks:
+	status=0; \
+	  ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_final.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)|CHECK" $(BUILD)/check_floorplan_final.log; \
+	  for check in vt_share scan_shift reset_x clock views; do \
+	    $(MAKE) -k -o $(BUILD)/6_final.odb -o $(BUILD)/6_final.gds KIT=$(KIT) STAGE=6_final $$check > $(BUILD)/own_$$check.log 2>&1 || { status=1; echo "FAIL $$check: see $(BUILD)/own_$$check.log"; }; \
+	    tail -n 3 $(BUILD)/own_$$check.log; \
+	  done; exit $$status
 
 # timing of a placed database in a sign-off mode, by corner
 MODE ?= func

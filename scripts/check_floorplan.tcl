@@ -181,10 +181,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the next scan flop or the chain's scan_out from a net, through buffers that repair may have put on the hop;
-# a flop output also drives functional one-input cells, so every such load is tried
-proc follow {net port depth} {
+# the next scan flop or the chain's scan_out from a net, through the buffers and delay cells that repair may
+# have put on the hop; a flop output also drives functional one-input cells, so every such load is tried once
+proc follow {net port {seen {}}} {
   upvar #0 scan_in_pin scan_in_pin
+  if {[dict exists $seen $net]} {
+    return {}
+  }
+  dict set seen $net 1
   if {$port in [$net getBTerms]} {
     return [list port $port]
   }
@@ -193,15 +197,12 @@ proc follow {net port depth} {
       return [list flop [$iterm getInst]]
     }
   }
-  if {$depth >= 4} {
-    return {}
-  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inputs [lmap it [[$iterm getInst] getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}]
     set outputs [lmap it [[$iterm getInst] getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}]
     if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
-      set found [follow [[lindex $outputs 0] getNet] $port [expr {$depth + 1}]]
+      set found [follow [[lindex $outputs 0] getNet] $port $seen]
       if {[llength $found]} {
         return $found
       }
@@ -218,7 +219,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   set length 0
   set ends 0
   while {$net ne "NULL" && $length <= $scan_flops} {
-    lassign [follow $net $port 0] kind next
+    lassign [follow $net $port] kind next
     if {$kind eq "flop"} {
       incr length
       set net [[$next findITerm $scan_out_pin] getNet]
