@@ -5,6 +5,8 @@ set ::clock_tree_built 1
 load_design 6_1_fill.odb
 release_scan_enable_setup
 
+# extraction reorders the routed wires in memory and drops the router's patches (Min_Area and V1 enclosure
+# faults at sign-off in asap7-route-1), so no database is saved from this session after it unless rerouted
 extract_routed $::env(BUILD_DIR)/6_2_eco_before.spef
 report_stage "6_2_eco extracted"
 
@@ -18,10 +20,13 @@ foreach corner [sta::scenes] {
 }
 if {![llength $failing]} {
   utl::info FLW 621 "no setup or hold violation at the extracted parasitics, nothing to change"
-  save_design 6_2_eco.odb
+  file copy -force $::env(BUILD_DIR)/6_1_fill.odb $::env(BUILD_DIR)/6_2_eco.odb
   exit
 }
 utl::info FLW 622 "repairing [join $failing {, }] at the extracted parasitics"
+
+# the unrepaired database stands if the repair below fails
+file copy -force $::env(BUILD_DIR)/6_1_fill.odb $::env(BUILD_DIR)/6_2_eco.odb
 
 # cells as they stand, to find those that the repair adds, resizes or moves
 set block [ord::get_db_block]
@@ -32,53 +37,58 @@ foreach inst [$block getInsts] {
 
 # buffers only inserted and cells only resized, so that no untouched cell changes its nets
 # the router's session starts ahead of the repair, whose changes it records
-set_routing_rules
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {[catch {
+  set_routing_rules
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-pad_hot_spot
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# every net on a new, resized or moved cell loses its wires and is routed again
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+  # only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  pad_hot_spot
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+
+  # every net on a new, resized or moved cell loses its wires and is routed again
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 623 "[dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD_DIR)/6_2_eco_drt.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+} message]} {
+  utl::warn FLW 624 "repair failed, 6_2_eco.odb stays as extracted: $message"
+  exit
 }
-utl::info FLW 623 "[dict size $nets] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(BUILD_DIR)/6_2_eco_drt.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+save_design 6_2_eco.odb
 extract_routed $::env(BUILD_DIR)/6_2_eco.spef
 report_stage "6_2_eco repaired"
-save_design 6_2_eco.odb

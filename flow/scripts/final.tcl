@@ -20,9 +20,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $::env(BUILD_DIR)/6_final.v
 write_sdc -no_timestamp $::env(BUILD_DIR)/6_final.sdc
-extract_routed $::env(BUILD_DIR)/6_final.spef
-report_stage "6_final"
 
-# the layout for the stream-out, in a folder of its own beside the technology file that reads it
+# the layout for the stream-out, in a folder of its own beside the technology file that reads it, written
+# ahead of the extraction, which reorders the wires in memory
 file mkdir $::env(BUILD_DIR)/stream
 write_def $::env(BUILD_DIR)/stream/6_final.def
+
+extract_routed $::env(BUILD_DIR)/6_final.spef
+report_stage "6_final"
