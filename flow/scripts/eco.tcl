@@ -82,7 +82,7 @@ if {[catch {
   detailed_route -output_drc $::env(BUILD_DIR)/6_2_eco_drt.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 } message]} {
-  utl::warn FLW 624 "repair failed, 6_2_eco.odb stays as extracted: $message"
+  utl::warn FLW 624 "repair failed, 6_2_eco.odb stays as filled: $message"
   exit
 }
 filler_placement $::env(FILL_CELLS)
