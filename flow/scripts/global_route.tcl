@@ -13,7 +13,8 @@ report_stage "5_1_grt routed"
 
 # repair at the routed parasitics, with the changed nets routed again after legalization;
 # repair_timing inside an incremental routing session overflowed an edge's usage count (GRT-0228/0229)
-repair_design
+# the SE pins of the sample buffer ended 2.6% over the slew limit at SS after routing (asap7-route-2)
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 pad_hot_spot
