@@ -21,8 +21,9 @@ shown, the fix that the specification now carries, and the test or run that cove
      - The tree is balanced at the register clock pins through the gates. ASAP7 gates are sized by load, and
        the IHP wrapper drives its registers through a clock buffer.
      - The clock tree stage (flow/scripts/cts.tcl) and scripts/clock_tree.tcl, which measures insertion and
-       skew at the register clock pins at every corner (``make clock``). The first ASAP7 tree read 289 ps of
-       insertion and 39 ps of skew at SS with estimated parasitics. The routed figures of both kits are open.
+       skew at the register clock pins at every corner (``make clock``). Routed, ASAP7 read 322 ps of
+       insertion and 62 ps of skew at SS (asap7-route-2), IHP 2.31 ns and 0.39 ns at the slow corner
+       (ihp-route-1), within 350 ps / 80 ps and 2.7 ns / 0.5 ns.
    * - DR-2
      - medium
      - At the full rate a packet has no free slot. Delaying symbols to insert one shifts every later window by
@@ -69,7 +70,8 @@ shown, the fix that the specification now carries, and the test or run that cove
      - The block took the whole 3% static drop, which leaves nothing for the chip grid.
      - The block's grid is designed for at most 1% of its own drop. The integration notes give the measured
        drop and pin current.
-     - Not built yet: the signoff drop figure of both kits and the integration notes.
+     - Sign-off's static drop: ASAP7 0.57% (asap7-route-2), IHP 0.13% (ihp-route-1), both within the 1% of
+       the block's own grid. The integration notes start with the drop and the pin current of each level.
    * - R2-1
      - medium
      - Port delays counted from the clock pin let hold repair add the insertion delay to every input, which

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one build of a kit. Setup figures are at the slow corner (ASAP7 SS, IHP slow) in mode ``func``
-with 5% derates and the setup uncertainty, before the clock tree (ideal clock), from
-``make report STAGE=3_place MODE=func``. Hold figures are at the fast corner. A run that decided something has a
+with 5% derates and the setup uncertainty. For placed runs they are before the clock tree (ideal clock), from
+``make report STAGE=3_place MODE=func``; for routed runs they are sign-off's, with its own extraction, and the
+DRC column is sign-off's count in the GDS. Hold figures are at the fast corner. A run that decided something has a
 record in the folder of its name, with the placed layout picture and report lines. The IHP placement depends on
 the thread count: the CI's validation run of commit ba90cb7 at 3 threads placed IHP at -0.14 ns (TNS -20.4
 ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures at 3 and 5 threads.
@@ -122,6 +123,36 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - not routed
      - 971,827
      - 65.7%
+   * - asap7-route-1
+     - working tree
+     - GDS and sign-off
+     - +0.0331
+     - 0
+     - +0.0047
+     - 0
+     - 13,512
+     - 7,068
+     - 66.6%
+   * - asap7-route-2
+     - cd829e1, c3a4a6c
+     - GDS and sign-off
+     - +0.0054
+     - 0
+     - +0.0032
+     - 0
+     - 0
+     - 7,114
+     - 67.0%
+   * - ihp-route-1
+     - cd829e1, c3a4a6c
+     - GDS and sign-off
+     - -0.524
+     - -10.72
+     - +0.0211
+     - 0
+     - 0
+     - 1,026,923
+     - 69.4%
 Runs marked 'working tree' were made from states that were never committed as such. The first three have no
 record. ihp-place-5 to 7 differ from their neighbours by one change each, given in the ihp-place-8 record. In
 asap7-place-1 the east main pins missed their west partners, because the pin script looked names up by glob

@@ -1,0 +1,76 @@
+Integration notes
+=================
+
+Supply
+------
+
+The block's own static drop and its supply current at the typical corner, with the workload of the testbench
+(one symbol every 6 cycles at the full clock), are given below. The chip's grid takes the rest of the 3% budget
+of each rail, so the chip's own drop at the block's supply pins must stay under 3% less the block's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (TT, workload)
+     - Pin current
+     - Drop on VDD
+     - Drop on VSS
+     - Budget of the block's grid
+     - Run
+   * - ``xpic_asap7``
+     - 17.8 mW
+     - 25.5 mA at 0.7 V
+     - 0.57% (3.98 mV)
+     - 0.43% (3.01 mV)
+     - 1%
+     - asap7-route-2
+   * - ``xpic_ihp``
+     - 69.5 mW
+     - 57.9 mA at 1.2 V
+     - 0.13% (1.58 mV)
+     - 0.13% (1.58 mV)
+     - 1%
+     - ihp-route-1
+
+The ASAP7 supply pins are the M6 straps (13 for VDD and 14 for VSS). The drop was computed with every pin shape
+held at the ideal supply, so the chip must feed each strap. The IHP supply pins are the TopMetal1 straps.
+
+Port timing
+-----------
+
+Every port delay in the block's constraints counts from the mean arrival of ``clk`` at the block's registers at
+each corner and mode, not from the ``clk`` pin. A top that balances its tree against the block's insertion delay
+keeps that convention, so its registers switch together with the block's. The Liberty views use the same
+reference, and each view's insertion delay tells the top's tree builder where the block's registers are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Input budget inside the block
+     - Output budget inside the block
+     - Clock insertion (SS or slow)
+     - Skew at the registers
+   * - ``xpic_asap7``
+     - 60% of the period (samples 45%)
+     - 55% of the period
+     - 322 ps (mean 279 ps)
+     - 62 ps
+   * - ``xpic_ihp``
+     - 60% of the period (samples 45%)
+     - 55% of the period
+     - 2.31 ns (mean 2.19 ns)
+     - 0.39 ns
+
+The insertion figures are the flow's report at the register clock pins of the routed blocks of runs
+asap7-route-2 and ihp-route-1, with extracted parasitics. Neither level is signed off yet, and the Liberty
+views are not released: the ASAP7 views miss the block's early clock-to-output timing by up to 32 ps.
+
+Test
+----
+
+``scan_en`` high selects shift. It drives every scan enable and every clock gate's test enable directly, with
+no register. Shift runs at 100 MHz (ASAP7) and 50 MHz (IHP) through 8 chains from ``scan_in[i]`` to
+``scan_out[i]``. ASAP7 scan flops have only an inverting output, so a chain inverts its data once for each flop.
+The chain lengths are in the scan listing of the build.
