@@ -58,3 +58,14 @@ The clock tree, from the stage's own report at the register clock pins:
 
 The insertion at SS is within 30 ps of the 350 ps limit, so the balancing of the gated branches costs most of
 the margin that asap7-route-1 had (267 ps). The drop of 0.57% is within the grid's own budget of 1% (DR-8).
+
+Own checks
+----------
+
+``make own_checks KIT=asap7`` on this final database: the floorplan and chain check passes (8 chains of 432 or
+433 flops), SLVT is 583 of 53,228 cells (1.1%), the scan shift passes on all 8 chains, and the four-state reset
+simulation passes on the RTL and the netlist. scripts/clock_tree.tcl, with the views' extracted parasitics,
+reads 345.6 ps of insertion and 63.2 ps of skew at SS, 252.8 and 47.9 ps at TT, 201.1 and 39.5 ps at FF, all
+within 350 ps and 80 ps but with 4 ps to spare at SS. The LEF abstract passes. The Liberty views fail: the
+clock-to-output minimum is 37.4, 25.8 and 18.9 ps off the block's early timing at SS, TT and FF (limit 10 ps),
+since a view holds one table an arc, taken from the late analysis.

@@ -53,3 +53,12 @@ Every failing endpoint is a lane-sum output of the combiner (cycle 10), whose co
 accumulators of both lanes across the block. The ECO stage's repair stopped with RSZ-0074 (no global route for
 a net of the routed database) and left the database unrepaired. The setup miss is the reason the RTL is not
 frozen: cycle 10 needs a shorter path or a floorplan that keeps the two lanes and the combiner together.
+
+Own checks
+----------
+
+``make own_checks KIT=ihp`` on this final database passes in full: the floorplan and chain check (8 chains of 432
+or 433 flops), the scan shift through all 8 chains, the four-state reset simulation of the RTL and the netlist,
+the clock script (insertion 2,473 ps and skew 392 ps at the slow corner, 1,554 and 266 ps typical, 1,056 and
+207 ps fast), the LEF abstract, and the Liberty views at the three corners (worst difference 1.8 ps against
+60 ps). The SLVT share does not apply.
