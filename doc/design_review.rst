@@ -21,9 +21,9 @@ shown, the fix that the specification now carries, and the test or run that cove
      - The tree is balanced at the register clock pins through the gates. ASAP7 gates are sized by load, and
        the IHP wrapper drives its registers through a clock buffer.
      - The clock tree stage (flow/scripts/cts.tcl) and scripts/clock_tree.tcl, which measures insertion and
-       skew at the register clock pins at every corner (``make clock``). Routed, ASAP7 read 322 ps of
-       insertion and 62 ps of skew at SS (asap7-route-2), IHP 2.31 ns and 0.39 ns at the slow corner
-       (ihp-route-1), within 350 ps / 80 ps and 2.7 ns / 0.5 ns.
+       skew at the register clock pins at every corner (``make clock``). Routed, ASAP7 read 345.6 ps of
+       insertion and 63.2 ps of skew at SS (asap7-route-2), IHP 2.47 ns and 0.39 ns at the slow corner
+       (ihp-route-1), within 350 ps / 80 ps and 2.7 ns / 0.5 ns at every corner.
    * - DR-2
      - medium
      - At the full rate a packet has no free slot. Delaying symbols to insert one shifts every later window by
@@ -56,8 +56,8 @@ shown, the fix that the specification now carries, and the test or run that cove
      - A registered ``scan_en`` either puts a scan flop on the enable or delays shift by one edge.
      - ``clk``, ``scan_en`` and ``scan_in`` are not registered. ``scan_en`` is timed in ``shift`` mode.
      - scripts/scan_shift.sh (``make scan_shift``) shifts a random stream through every chain of a netlist
-       written from the database. It passes on the placed netlists of both kits; the final netlists are
-       open.
+       written from the database. It passes on the final netlists of both kits (asap7-route-2 and
+       ihp-route-1).
    * - DR-7
      - low
      - Samples 7 cycles apart are legal under "at most one every 3" and give a latency of 20 cycles. The effect

@@ -55,15 +55,15 @@ reference, and each view's insertion delay tells the top's tree builder where th
    * - ``xpic_asap7``
      - 60% of the period (samples 45%)
      - 55% of the period
-     - 322 ps (mean 279 ps)
-     - 62 ps
+     - 346 ps (mean 303 ps)
+     - 63 ps
    * - ``xpic_ihp``
      - 60% of the period (samples 45%)
      - 55% of the period
-     - 2.31 ns (mean 2.19 ns)
+     - 2.47 ns (mean 2.35 ns)
      - 0.39 ns
 
-The insertion figures are the flow's report at the register clock pins of the routed blocks of runs
+The insertion figures are from scripts/clock_tree.tcl at the register clock pins of the routed blocks of runs
 asap7-route-2 and ihp-route-1, with extracted parasitics. Neither level is signed off yet, and the Liberty
 views are not released: the ASAP7 views miss the block's early clock-to-output timing by up to 32 ps.
 
