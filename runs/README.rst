@@ -143,6 +143,16 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 7,114
      - 67.0%
+   * - asap7-route-3
+     - cd829e1, f22d36c
+     - GDS and sign-off (pass)
+     - +0.0064
+     - 0
+     - +0.0032
+     - 0
+     - 0
+     - 7,114
+     - 67.0%
    * - ihp-route-1
      - cd829e1, c3a4a6c
      - GDS and sign-off
