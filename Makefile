@@ -118,13 +118,13 @@ signoff: final
 	status=0; signoff run signoff/xpic_$(KIT).toml --out build/signoff/final_$(KIT) || status=1; \
 	  $(MAKE) -k KIT=$(KIT) own_checks || status=1; exit $$status
 
-# the project's own checks of the final layout as it stands, each run even when another fails
+# the project's own checks of the final layout, each run even when another fails
 own_checks:
 	status=0; \
 	  ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_final.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL)|CHECK" $(BUILD)/check_floorplan_final.log; \
 	  for check in vt_share scan_shift reset_x clock views; do \
-	    $(MAKE) -k -o $(BUILD)/6_final.odb -o $(BUILD)/6_final.gds KIT=$(KIT) STAGE=6_final $$check > $(BUILD)/own_$$check.log 2>&1 || { status=1; echo "FAIL $$check: see $(BUILD)/own_$$check.log"; }; \
+	    $(MAKE) -k KIT=$(KIT) STAGE=6_final $$check > $(BUILD)/own_$$check.log 2>&1 || { status=1; echo "FAIL $$check: see $(BUILD)/own_$$check.log"; }; \
 	    tail -n 3 $(BUILD)/own_$$check.log; \
 	  done; exit $$status
 
@@ -268,14 +268,16 @@ $(VIEWS)/check/liberty_$(2).log: $(VIEWS)/$(DESIGN_NAME)_$(2).lib scripts/compar
 	  ARCS=$(VIEWS)/check/view_$(2).arcs taskset -c $(CPUS) sta -no_init -no_splash -exit scripts/compare_liberty.tcl \
 	  > $(VIEWS)/check/view_$(2).log 2>&1
 	$(PYTHON_EXE) scripts/compare_liberty.py compare $$< $(VIEWS)/check/block_$(2).arcs $(VIEWS)/check/view_$(2).arcs \
-	  $(VIEW_TOLERANCE_PS) > $$@.new; status=$$$$?; mv $$@.new $$@; tail -3 $$@; exit $$$$status
+	  $(VIEW_TOLERANCE_PS) > $$@.new; status=$$$$?; tail -3 $$@.new; \
+	  if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else mv $$@.new $$@.failed; fi; exit $$$$status
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner),$(VIEW_NAME_$(corner)),$(CAPACITANCE_SCALE_$(corner)))))
 
 $(VIEWS)/check/abstract.log: $(VIEWS)/$(DESIGN_NAME).lef $(foreach name,$(VIEW_NAMES),$(VIEWS)/$(DESIGN_NAME)_$(name).lib) \
   scripts/check_abstract.py
 	mkdir -p $(VIEWS)/check
-	$(PYTHON_EXE) scripts/check_abstract.py $(filter %.lef %.lib,$^) > $@.new; status=$$?; mv $@.new $@; cat $@; exit $$status
+	$(PYTHON_EXE) scripts/check_abstract.py $(filter %.lef %.lib,$^) > $@.new; status=$$?; cat $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $@.failed; fi; exit $$status
 
 views: $(VIEW_FILES) $(VIEWS)/check/abstract.log $(foreach name,$(VIEW_NAMES),$(VIEWS)/check/liberty_$(name).log)
 
