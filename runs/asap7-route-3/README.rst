@@ -23,3 +23,11 @@ under them, and those rows were then removed. The worst slew is now 0.2744 ns ag
 A second ``signoff run`` of the same build with the rows removed ended ``SIGNOFF PASS xpic_asap7: 28 passed; not
 applicable: frozen, macros, antenna, rebuilt, levels, faults``. runs/signoff.csv holds this run's figures. The flow's own report at 6_final read +18.6 ps of setup and +3.2 ps
 of hold, with 323.9 ps of insertion and 64.2 ps of skew at SS.
+
+Own checks
+----------
+
+``make own_checks KIT=asap7`` on this final database: floorplan and chains, SLVT share, scan shift and the
+four-state reset simulation pass. The clock script reads 348.0 ps of insertion and 65.4 ps of skew at SS (limits
+350 and 80 ps), 255.2 ps at TT. The LEF abstract passes. The Liberty views fail on the clock-to-output minimum,
+37.4, 25.9 and 19.0 ps off at SS, TT and FF (limit 10 ps).
