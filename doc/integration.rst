@@ -24,7 +24,7 @@ of each rail, so the chip's own drop at the block's supply pins must stay under 
      - 0.57% (3.98 mV)
      - 0.43% (3.01 mV)
      - 1%
-     - asap7-route-2
+     - asap7-route-3
    * - ``xpic_ihp``
      - 69.5 mW
      - 57.9 mA at 1.2 V
@@ -55,8 +55,8 @@ reference, and each view's insertion delay tells the top's tree builder where th
    * - ``xpic_asap7``
      - 60% of the period (samples 45%)
      - 55% of the period
-     - 346 ps (mean 303 ps)
-     - 63 ps
+     - 348 ps (mean 302 ps)
+     - 65 ps
    * - ``xpic_ihp``
      - 60% of the period (samples 45%)
      - 55% of the period
@@ -64,8 +64,8 @@ reference, and each view's insertion delay tells the top's tree builder where th
      - 0.39 ns
 
 The insertion figures are from scripts/clock_tree.tcl at the register clock pins of the routed blocks of runs
-asap7-route-2 and ihp-route-1, with extracted parasitics. Neither level is signed off yet, and the Liberty
-views are not released: the ASAP7 views miss the block's early clock-to-output timing by up to 32 ps.
+asap7-route-3 and ihp-route-1, with extracted parasitics. ``xpic_asap7`` is signed off and ``xpic_ihp`` is not.
+The ASAP7 Liberty views are not released: they miss the block's early clock-to-output timing by up to 37 ps.
 
 Test
 ----
