@@ -78,11 +78,11 @@ stitch: $(BUILD)/3_2_stitch.odb
 place: $(BUILD)/3_place.odb
 
 # clock tree, routing and the final views
-$(eval $(call stage,4_cts,$(BUILD)/3_place.sum flow/scripts/report_stage.tcl,flow/scripts/cts.tcl))
+$(eval $(call stage,4_cts,$(BUILD)/3_place.sum flow/scripts/report_stage.tcl flow/scripts/repair.tcl,flow/scripts/cts.tcl))
 
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb
 
-$(eval $(call stage,5_1_grt,$(BUILD)/4_cts.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl,flow/scripts/global_route.tcl))
+$(eval $(call stage,5_1_grt,$(BUILD)/4_cts.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl flow/scripts/repair.tcl,flow/scripts/global_route.tcl))
 $(eval $(call stage,5_2_drt,$(BUILD)/5_1_grt.sum flow/scripts/routing.tcl,flow/scripts/detail_route.tcl))
 $(eval $(call stage,6_1_fill,$(BUILD)/5_2_drt.sum,flow/scripts/fill.tcl))
 $(eval $(call stage,6_2_eco,$(BUILD)/6_1_fill.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl,flow/scripts/eco.tcl))
@@ -223,7 +223,7 @@ VIEW_TOLERANCE_PS = 60
 endif
 VIEW_NAMES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME_$(corner)))
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .lef .v _func.sdc _shift.sdc \
-  $(foreach name,$(VIEW_NAMES),_$(name).lib _$(name).spef))
+  $(foreach name,$(VIEW_NAMES),_$(name).lib _$(name)_early.lib _$(name).spef))
 
 .PHONY: views clock
 
@@ -255,16 +255,20 @@ $(VIEWS)/$(DESIGN_NAME)_$(2).spef: $(VIEWS)/$(DESIGN_NAME).spef
 $(VIEWS)/$(DESIGN_NAME)_$(2).lib: $(VIEWS)/$(DESIGN_NAME)_$(2).spef constraints/$(KIT)/view.sdc scripts/liberty_views.tcl \
   scripts/view_session.tcl scripts/port_arcs.tcl
 	ODB=$(BUILD)/$(VIEW_STAGE).odb SPEF=$$< SDC=constraints/$(KIT)/view.sdc TIMING_CORNER=$(1) CORNER_NAME=$(2) \
-	  CLOCK_PORT=$(VIEW_CLOCK) LIBERTY_VIEW=$$@ $(OPENROAD) scripts/liberty_views.tcl 2>&1 | tee $(VIEWS)/liberty_$(2).log
+	  CLOCK_PORT=$(VIEW_CLOCK) LIBERTY_VIEW=$$@ LIBERTY_VIEW_EARLY=$(VIEWS)/$(DESIGN_NAME)_$(2)_early.lib \
+	  $(OPENROAD) scripts/liberty_views.tcl 2>&1 | tee $(VIEWS)/liberty_$(2).log
 
-$(VIEWS)/check/liberty_$(2).log: $(VIEWS)/$(DESIGN_NAME)_$(2).lib scripts/compare_liberty.tcl scripts/compare_liberty.py \
+$(VIEWS)/$(DESIGN_NAME)_$(2)_early.lib: $(VIEWS)/$(DESIGN_NAME)_$(2).lib
+	test -s $$@
+
+$(VIEWS)/check/liberty_$(2).log: $(VIEWS)/$(DESIGN_NAME)_$(2).lib $(VIEWS)/$(DESIGN_NAME)_$(2)_early.lib scripts/compare_liberty.tcl scripts/compare_liberty.py \
   scripts/port_arcs.tcl
 	mkdir -p $(VIEWS)/check
 	ODB=$(BUILD)/$(VIEW_STAGE).odb SPEF=$(VIEWS)/$(DESIGN_NAME)_$(2).spef SDC=constraints/$(KIT)/view.sdc \
 	  TIMING_CORNER=$(1) CLOCK_PORT=$(VIEW_CLOCK) ARCS=$(VIEWS)/check/block_$(2).arcs \
 	  $(OPENROAD) scripts/compare_liberty.tcl > $(VIEWS)/check/block_$(2).log 2>&1
 	$(PYTHON_EXE) scripts/compare_liberty.py wrapper $$< $(VIEWS)/check/$(DESIGN_NAME)_view_$(2).v
-	VIEW=$$< WRAPPER=$(VIEWS)/check/$(DESIGN_NAME)_view_$(2).v SDC=constraints/$(KIT)/view.sdc CLOCK_PORT=$(VIEW_CLOCK) \
+	VIEW=$$< VIEW_EARLY=$(VIEWS)/$(DESIGN_NAME)_$(2)_early.lib WRAPPER=$(VIEWS)/check/$(DESIGN_NAME)_view_$(2).v SDC=constraints/$(KIT)/view.sdc CLOCK_PORT=$(VIEW_CLOCK) \
 	  ARCS=$(VIEWS)/check/view_$(2).arcs taskset -c $(CPUS) sta -no_init -no_splash -exit scripts/compare_liberty.tcl \
 	  > $(VIEWS)/check/view_$(2).log 2>&1
 	$(PYTHON_EXE) scripts/compare_liberty.py compare $$< $(VIEWS)/check/block_$(2).arcs $(VIEWS)/check/view_$(2).arcs \

@@ -370,7 +370,7 @@ Cycle 0 is the strobe at the west edge. The table is for every TAPS, and is the 
    * - 3 to 8
      - complex product of step i, registered in carry-save form
    * - 4 to 9
-     - accumulate step i in carry-save form
+     - accumulate step i in carry-save form; lane 0's first step starts from the rounding constant 2^9
    * - 10
      - lane sums resolved by one prefix add, rounded and saturated to Q2.12
    * - 11
@@ -420,6 +420,12 @@ Arithmetic structure
 The products use radix-4 Booth partial products and a compressor tree. The MAC units keep products and
 accumulators in carry-save form, so their only carry-propagate add is the one in cycle 10. Every
 carry-propagate add uses one hand-written parallel-prefix adder module.
+
+The rounding constant 2^9 of rnd_10 is folded into the accumulation: lane 0's first accumulate adds it in
+place of the zero total, so cycle 10 compresses only the 2 x TAPS/6 lane rows. As a fifth row, it cost the
+lane sum a 3:2 level (about 0.4 ns at the IHP slow corner) on the path that missed setup by 0.524 ns in
+ihp-route-1. The 29-bit total, and so f, is unchanged, since the sum is the same modulo 2^29 and F + 2^9
+fits in 29 bits.
 
 The LMS update needs no shifter after its add. The error rotator registers r 2^(15 - k) as a 21-bit operand
 at cycle 16 (k is at least 4). The update tree sums the two Booth products of that operand, negated, and the tap

@@ -14,7 +14,7 @@ module xpic_combiner #(
 );
 
   localparam int LANES = TAPS / 6;
-  localparam int ROWS = 2 * LANES + 1;
+  localparam int ROWS = 2 * LANES;
 
   logic            fir_enable;
   logic            fir_clk;
@@ -56,7 +56,7 @@ module xpic_combiner #(
       assign rows[2*lane] = accumulator_sum[c][lane];
       assign rows[2*lane+1] = accumulator_carry[c][lane];
     end
-    assign rows[ROWS-1] = 29'd512;
+    // the rounding constant 2^9 enters at lane 0's first accumulate
 
     xpic_compressor_tree #(
       .ROWS(ROWS),

@@ -227,9 +227,14 @@ module xpic_mac_unit #(
   logic        accumulate_enable;
   logic        accumulate_clock;
 
-  assign held_sum_r = acc_sum_r & {29{~product_first}};
+  // the first product of lane 0 starts from the combiner's rounding constant 2^9 in place of zero, so that
+  // cycle 10 compresses only the lanes' rows (a fifth, constant row cost ihp-route-1 a 3:2 level on its
+  // failing path); the totals are unchanged modulo 2^29
+  localparam logic [28:0] START = (LANE == 0) ? 29'd512 : 29'd0;
+
+  assign held_sum_r = (acc_sum_r & {29{~product_first}}) | (START & {29{product_first}});
   assign held_carry_r = acc_carry_r & {29{~product_first}};
-  assign held_sum_i = acc_sum_i & {29{~product_first}};
+  assign held_sum_i = (acc_sum_i & {29{~product_first}}) | (START & {29{product_first}});
   assign held_carry_i = acc_carry_i & {29{~product_first}};
 
   xpic_compressor_4to2 #(.WIDTH(29)) accumulate_r (

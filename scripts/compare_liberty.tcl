@@ -1,10 +1,12 @@
 # Port arcs of one corner, timed either on the routed block (openroad, ODB set) or on its Liberty view
-# (sta, VIEW and WRAPPER set), with the same SDC. Lines go to ARCS, times in ps:
+# (sta, VIEW, VIEW_EARLY and WRAPPER set), with the same SDC. Lines go to ARCS, times in ps:
 #   ARC port setup|hold|output_max|output_min rise|fall value
 #   INSERTION min|max value
 
 if {[info exists ::env(VIEW)]} {
-  read_liberty $::env(VIEW)
+  # the late view times max paths and the early view min paths, as a top reads the pair
+  read_liberty -max $::env(VIEW)
+  read_liberty -min $::env(VIEW_EARLY)
   read_verilog $::env(WRAPPER)
   link_design [file rootname [file tail $::env(WRAPPER)]]
   source /opt/signoff/sdc.tcl

@@ -1,5 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/report_stage.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/repair.tcl
 load_design 3_place.odb
 
 # clock gates sized by the registers that they drive, so that a gate adds no more delay than a tree buffer
@@ -18,6 +19,28 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CEL
   }
 }
 utl::info FLW 611 "$sized clock gates resized by fanout"
+
+# a clock gate that drives its branch through one buffer (the IHP wrapper) sits beside that buffer: placed
+# apart, the combiner's gate in ihp-route-1 stood 500 um from its buffer, and that unbuffered wire, estimated
+# 0.17 ns slower than routed, left the lane-sum registers the earliest on the tree by 0.27 ns
+set joined 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CELLS)"] {
+  set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == $::env(CLOCK_GATE_OUTPUT)"]]
+  set loads [get_pins -of_objects $gated -filter "direction == input"]
+  if {[llength $loads] != 1} continue
+  set driver [get_cells -of_objects $loads]
+  if {![[lindex [get_lib_cells */[get_property $driver ref_name]] 0] is_buffer]} continue
+  set gate_inst [sta::sta_to_db_inst $gate]
+  set driver_inst [sta::sta_to_db_inst $driver]
+  lassign [$driver_inst getLocation] x y
+  $gate_inst setLocation [expr {max(0, $x - [[$gate_inst getMaster] getWidth])}] $y
+  incr joined
+}
+if {$joined} {
+  pad_hot_spot
+  detailed_placement
+}
+utl::info FLW 613 "$joined clock gates placed beside their branch buffers"
 
 # clock wires are estimated on the layer that carries the tree's trunks
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
@@ -103,6 +126,10 @@ report_stage "4_cts balanced"
 
 # setup, then hold, at both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+if {[remove_rebuffer_chains 4]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -2,12 +2,19 @@ source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/report_stage.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/routing.tcl
 set ::clock_tree_built 1
-load_design 6_1_fill.odb
-release_scan_enable_setup
 
 # extraction reorders the routed wires in memory and drops the router's patches (Min_Area and V1 enclosure
-# faults at sign-off in asap7-route-1), so no database is saved from this session after it unless rerouted
-extract_routed $::env(BUILD_DIR)/6_2_eco_before.spef
+# faults at sign-off in asap7-route-1, and wires that the router then refuses as non-orthogonal, DRT-1010), so
+# it runs in a session of its own, as for the views, and this one routes from the database as saved
+set spef $::env(BUILD_DIR)/6_2_eco_before.spef
+exec env ODB=$::env(BUILD_DIR)/6_1_fill.odb SPEF=$spef EXTRACTION_RULES=$::env(RCX_RULES) \
+  openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(PROJECT_ROOT)/scripts/extract_spef.tcl \
+  > $::env(BUILD_DIR)/6_2_eco_extract.log 2>@ stderr
+load_design 6_1_fill.odb
+release_scan_enable_setup
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $spef
+}
 report_stage "6_2_eco extracted"
 
 set failing {}
@@ -41,7 +48,10 @@ if {[catch {
   set_routing_rules
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  # sizing only: rebuffering builds its trees from global routes, which a routed database lacks (RSZ-0074 in
+  # ihp-route-1)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
   # only new and resized cells move

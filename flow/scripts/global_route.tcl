@@ -1,6 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/report_stage.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/routing.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/repair.tcl
 set ::clock_tree_built 1
 load_design 4_cts.odb
 release_scan_enable_setup
@@ -16,6 +17,10 @@ report_stage "5_1_grt routed"
 # the SE pins of the sample buffer ended 2.6% over the slew limit at SS after routing (asap7-route-2)
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+if {[remove_rebuffer_chains 4]} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 pad_hot_spot
 global_route -start_incremental
