@@ -112,10 +112,12 @@ eco: $(BUILD)/6_2_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # sign-off of the final layout; the configuration reads build/flow/KIT
+# RECORD=--record writes the run's figures to runs/signoff.csv
+RECORD ?=
 signoff: final
 	test "$(abspath $(BUILD))" = "$(abspath build/flow/$(KIT))" || \
 	  { echo "signoff/xpic_$(KIT).toml reads build/flow/$(KIT), not $(BUILD)"; exit 1; }
-	status=0; signoff run signoff/xpic_$(KIT).toml --out build/signoff/final_$(KIT) || status=1; \
+	status=0; signoff run signoff/xpic_$(KIT).toml $(RECORD) --out build/signoff/final_$(KIT) || status=1; \
 	  $(MAKE) -k KIT=$(KIT) own_checks || status=1; exit $$status
 
 # the project's own checks of the final layout, each run even when another fails

@@ -67,6 +67,18 @@ The insertion figures are from scripts/clock_tree.tcl at the register clock pins
 asap7-route-3 and ihp-route-1, with extracted parasitics. ``xpic_asap7`` is signed off and ``xpic_ihp`` is not.
 The ASAP7 Liberty views are not released: they miss the block's early clock-to-output timing by up to 37 ps.
 
+Timing views
+------------
+
+Each corner has two Liberty views, written from the routed block in a session of that corner alone:
+``xpic_CORNER.lib`` for late (max) analysis and ``xpic_CORNER_early.lib`` for early (min) analysis. A top
+reads them as a pair, for example ``read_liberty -max xpic_SS.lib`` and ``read_liberty -min
+xpic_SS_early.lib`` in OpenSTA. The two differ only in the clock-to-output tables: the block's early
+clock-to-output is shorter than its late one by more than the derates give (the early slews on the tree), and
+one table cannot carry both. The setup and hold constraints and the insertion delays in both views take the
+block's derated values at that corner. The views are written without a driving cell on the clock port, and
+the top applies its own derates (5% early and late) to the arcs.
+
 Test
 ----
 

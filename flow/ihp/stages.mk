@@ -64,9 +64,15 @@ export CTS_DELAY_BUFFER = sg13g2_buf_2
 export CTS_DELAY_STEP = 0.1
 export CTS_BALANCE_ROUNDS = 6
 
-# clock tree: timing repair margins (ns) at both corners
+# clock tree: useful skew (gate, ns). The CORDIC's last two iterations into sincos/final_* bound setup at
+# global route in the folded-constant run (-0.40 ns at final_x, TNS -12 ns), while the paths out of those
+# registers, to the rounded sine and cosine, had 1.66 ns to spare
+export CTS_USEFUL_SKEW = sincos/final_gate/gate 0.2
+
+# clock tree: timing repair margins (ns) at both corners; the tree's repair aims 0.1 ns above zero
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.05
+export CTS_SETUP_SLACK_MARGIN = 0.1
 
 # global route: the tree's trunks on Metal3 to Metal5; Metal2 and Metal3 kept loose, which shortens
 # detailed routing on this kit

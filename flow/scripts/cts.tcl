@@ -85,6 +85,15 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CEL
   set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == $::env(CLOCK_GATE_OUTPUT)"]]
   dict set branches [get_full_name $gate] [branch_sinks $gated]
 }
+# useful skew: CTS_USEFUL_SKEW names gates whose branch is balanced later than the rest by the time given (ns),
+# where the paths into the branch's registers bind and the paths out of them have time to spare
+set useful_skew [expr {[info exists ::env(CTS_USEFUL_SKEW)] ? $::env(CTS_USEFUL_SKEW) : {}}]
+dict for {gate late} $useful_skew {
+  if {![dict exists $branches $gate]} {
+    utl::error FLW 614 "CTS_USEFUL_SKEW names $gate, which is no clock gate"
+  }
+  utl::info FLW 615 "branch of $gate balanced $late ns late"
+}
 set delay_cell [lindex [get_lib_cells */$::env(CTS_DELAY_BUFFER)] 0]
 set step [expr {$::env(CTS_DELAY_STEP) * [sta::time_ui_sta 1.0]}]
 set count 0
@@ -108,7 +117,11 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   }
   set inserted 0
   dict for {gate mean} $means {
-    if {$target - $mean > $step / 2} {
+    set late 0
+    if {[dict exists $useful_skew $gate]} {
+      set late [expr {[dict get $useful_skew $gate] * [sta::time_ui_sta 1.0]}]
+    }
+    if {$target + $late - $mean > $step / 2} {
       incr count
       insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $gate/CLK] \
         -buffer_name clock_delay_$count -net_name clock_delay_$count
@@ -125,10 +138,12 @@ estimate_parasitics -placement
 report_stage "4_cts balanced"
 
 # setup, then hold, at both corners
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+# the tree's repair may aim above zero, since global routing reads setup worse and extraction better again
+set setup_margin [expr {[info exists ::env(CTS_SETUP_SLACK_MARGIN)] ? $::env(CTS_SETUP_SLACK_MARGIN) : $::env(SETUP_SLACK_MARGIN)}]
+repair_timing -setup -setup_margin $setup_margin -verbose
 if {[remove_rebuffer_chains 4]} {
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
