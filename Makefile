@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 KIT ?= asap7
-include flow/$(KIT)/config.mk flow/$(KIT)/stages.mk flow/$(KIT)/views.mk
+include flow/$(KIT)/config.mk flow/$(KIT)/stages.mk flow/$(KIT)/views.mk flow/$(KIT)/eco.mk
 PYTHON_EXE ?= python3
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -85,7 +85,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb
 $(eval $(call stage,5_1_grt,$(BUILD)/4_cts.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl flow/scripts/repair.tcl,flow/scripts/global_route.tcl))
 $(eval $(call stage,5_2_drt,$(BUILD)/5_1_grt.sum flow/scripts/routing.tcl,flow/scripts/detail_route.tcl))
 $(eval $(call stage,6_1_fill,$(BUILD)/5_2_drt.sum,flow/scripts/fill.tcl))
-$(eval $(call stage,6_2_eco,$(BUILD)/6_1_fill.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl,flow/scripts/eco.tcl))
+$(eval $(call stage,6_2_eco,$(BUILD)/6_1_fill.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl flow/$(KIT)/eco.mk,flow/scripts/eco.tcl))
 $(eval $(call stage,6_final,$(BUILD)/6_2_eco.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl,flow/scripts/final.tcl))
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb
@@ -205,9 +205,6 @@ ifeq ($(KIT),asap7)
 VIEW_NAME_slow = SS
 VIEW_NAME_typical = TT
 VIEW_NAME_fast = FF
-CAPACITANCE_SCALE_slow = 1
-CAPACITANCE_SCALE_typical = 1
-CAPACITANCE_SCALE_fast = 1
 CLOCK_INSERTION_PS = 350
 CLOCK_SKEW_PS = 80
 VIEW_TOLERANCE_PS = 10
@@ -215,10 +212,6 @@ else
 VIEW_NAME_slow = slow_1p08V_125C
 VIEW_NAME_typical = typ_1p20V_25C
 VIEW_NAME_fast = fast_1p32V_m40C
-# the kit's extraction rules are nominal; slow and fast scale capacitance by the spread of its other rule sets
-CAPACITANCE_SCALE_slow = 1.12
-CAPACITANCE_SCALE_typical = 1
-CAPACITANCE_SCALE_fast = 0.88
 CLOCK_INSERTION_PS = 2700
 CLOCK_SKEW_PS = 500
 VIEW_TOLERANCE_PS = 60

@@ -12,9 +12,32 @@ exec env ODB=$::env(BUILD_DIR)/6_1_fill.odb SPEF=$spef EXTRACTION_RULES=$::env(R
   > $::env(BUILD_DIR)/6_2_eco_extract.log 2>@ stderr
 load_design 6_1_fill.odb
 release_scan_enable_setup
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $spef
+
+# sign-off scales the nominal extraction's capacitance at the slow and fast corners (ihp-route-2 read
+# +0.078 ns of setup at the nominal parasitics and -0.127 ns at sign-off), and so does this stage
+proc read_corner_parasitics {spef} {
+  foreach corner [sta::scenes] {
+    set scale $::env(CAPACITANCE_SCALE_$corner)
+    set scaled [file rootname $spef]_$corner.spef
+    set in [open $spef]
+    set out [open $scaled w]
+    set done 0
+    while {[gets $in line] >= 0} {
+      if {!$done && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+        set done 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$done} {
+      utl::error FLW 625 "$spef has no *C_UNIT line to scale"
+    }
+    read_spef -corner $corner $scaled
+  }
 }
+read_corner_parasitics $spef
 report_stage "6_2_eco extracted"
 
 set failing {}
@@ -25,18 +48,51 @@ foreach corner [sta::scenes] {
     }
   }
 }
+
+# clock nets that span more than ECO_CLOCK_MAX_WIRE_UM (half perimeter of their pins) get repeaters
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set long_clocks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} continue
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$span > $::env(ECO_CLOCK_MAX_WIRE_UM)} {
+    lappend long_clocks [format "%s (%.0f um)" [$net getName] $span]
+  }
+}
+if {[llength $long_clocks]} {
+  lappend failing "[llength $long_clocks] clock nets over $::env(ECO_CLOCK_MAX_WIRE_UM) um: [join $long_clocks {, }]"
+}
+
 if {![llength $failing]} {
-  utl::info FLW 621 "no setup or hold violation at the extracted parasitics, nothing to change"
+  utl::info FLW 621 "no setup or hold violation at the extracted parasitics and no long clock net, nothing to change"
   file copy -force $::env(BUILD_DIR)/6_1_fill.odb $::env(BUILD_DIR)/6_2_eco.odb
   exit
 }
-utl::info FLW 622 "repairing [join $failing {, }] at the extracted parasitics"
+utl::info FLW 622 "repairing [join $failing {; }] at the extracted parasitics"
 
 # the unrepaired database stands if the repair below fails
 file copy -force $::env(BUILD_DIR)/6_1_fill.odb $::env(BUILD_DIR)/6_2_eco.odb
 
 # cells as they stand, to find those that the repair adds, resizes or moves
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -47,10 +103,12 @@ foreach inst [$block getInsts] {
 if {[catch {
   set_routing_rules
   remove_fillers
+  # rebuffering builds its trees from global routes, which a routed database lacks (RSZ-0074 in ihp-route-1):
+  # every net is routed globally first, and the detailed wires stay
+  global_route
   global_route -start_incremental
-  # sizing only: rebuffering builds its trees from global routes, which a routed database lacks (RSZ-0074 in
-  # ihp-route-1)
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_buffer_removal -skip_pin_swap \
+  repair_clock_nets -max_wire_length $::env(ECO_CLOCK_MAX_WIRE_UM)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -69,6 +127,8 @@ if {[catch {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # the padding serves legalization only: left on, it fails the filler's placement check (DPL-0011)
+  set_placement_padding -instances [get_cells -hierarchical $::env(HOT_SPOT_INSTANCES)] -left 0 -right 0
 
   # every net on a new, resized or moved cell loses its wires and is routed again
   set nets {}
@@ -101,4 +161,5 @@ global_connect
 
 save_design 6_2_eco.odb
 extract_routed $::env(BUILD_DIR)/6_2_eco.spef
+read_corner_parasitics $::env(BUILD_DIR)/6_2_eco.spef
 report_stage "6_2_eco repaired"
