@@ -163,6 +163,27 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 1,026,923
      - 69.4%
+   * - asap7-route-4
+     - abaf0b8
+     - GDS and sign-off (pass)
+     - +0.0365
+     - 0
+     - +0.0051
+     - 0
+     - 0
+     - 7,072
+     - 66.8%
+   * - ihp-route-2
+     - abaf0b8
+     - GDS and sign-off
+     - -0.127
+     - -0.52
+     - +0.0431
+     - 0
+     - 0
+     - 1,011,572
+     - 68.6%
+
 Runs marked 'working tree' were made from states that were never committed as such. The first three have no
 record. ihp-place-5 to 7 differ from their neighbours by one change each, given in the ihp-place-8 record. In
 asap7-place-1 the east main pins missed their west partners, because the pin script looked names up by glob

@@ -10,6 +10,8 @@ set spef $::env(BUILD_DIR)/6_2_eco_before.spef
 exec env ODB=$::env(BUILD_DIR)/6_1_fill.odb SPEF=$spef EXTRACTION_RULES=$::env(RCX_RULES) \
   openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(PROJECT_ROOT)/scripts/extract_spef.tcl \
   > $::env(BUILD_DIR)/6_2_eco_extract.log 2>@ stderr
+# the typical corner too, where sign-off judges clock slew
+set ::env(TIMING_CORNER) "slow typical fast"
 load_design 6_1_fill.odb
 release_scan_enable_setup
 
@@ -49,41 +51,42 @@ foreach corner [sta::scenes] {
   }
 }
 
-# clock nets that span more than ECO_CLOCK_MAX_WIRE_UM (half perimeter of their pins) get repeaters
+# clock buffers whose registers see more than ECO_CLOCK_SLEW_NS of slew at the slow corner are sized up.
+# Buffering a clock wire would move its registers' arrival (repair_clock_nets on 15 nets of ihp-route-2 gave
+# 1.09 ns of skew), a larger driver moves it by a few ps.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set long_clocks {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    lassign [$bterm getFirstPinLocation] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs] < 2} continue
-  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-  if {$span > $::env(ECO_CLOCK_MAX_WIRE_UM)} {
-    lappend long_clocks [format "%s (%.0f um)" [$net getName] $span]
-  }
+set slow_clock_drivers {}
+foreach pin [sta::all_registers -clock_pins] {
+  # get_property gives the slew in the user unit (ns on IHP, ps on ASAP7)
+  if {[sta::time_ui_sta [get_property $pin slew_max]] <= $::env(ECO_CLOCK_SLEW_NS) * 1e-9} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  set lib_cell [lindex [get_lib_cells */[get_property $cell ref_name]] 0]
+  if {![$lib_cell is_buffer]} continue
+  dict set slow_clock_drivers [get_full_name $cell] [get_property $cell ref_name]
 }
-if {[llength $long_clocks]} {
-  lappend failing "[llength $long_clocks] clock nets over $::env(ECO_CLOCK_MAX_WIRE_UM) um: [join $long_clocks {, }]"
+# the next drive strength of the same buffer, from names that end in the drive (sg13g2_buf_8 to sg13g2_buf_16)
+proc next_drive {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> prefix drive]} {
+    return ""
+  }
+  set best ""
+  foreach lib_cell [get_lib_cells */${prefix}*] {
+    set name [$lib_cell name]
+    if {[regexp "^${prefix}(\\d+)\$" $name -> other] && $other > $drive
+        && ($best eq "" || $other < [lindex $best 0])} {
+      set best [list $other $lib_cell]
+    }
+  }
+  return [lindex $best 1]
+}
+if {[dict size $slow_clock_drivers]} {
+  lappend failing "clock slew over $::env(ECO_CLOCK_SLEW_NS) ns behind [join [dict keys $slow_clock_drivers] {, }]"
 }
 
 if {![llength $failing]} {
-  utl::info FLW 621 "no setup or hold violation at the extracted parasitics and no long clock net, nothing to change"
+  utl::info FLW 621 "no setup or hold violation and no clock slew over the limit at the extracted parasitics, nothing to change"
   file copy -force $::env(BUILD_DIR)/6_1_fill.odb $::env(BUILD_DIR)/6_2_eco.odb
   exit
 }
@@ -107,7 +110,15 @@ if {[catch {
   # every net is routed globally first, and the detailed wires stay
   global_route
   global_route -start_incremental
-  repair_clock_nets -max_wire_length $::env(ECO_CLOCK_MAX_WIRE_UM)
+  dict for {name master} $slow_clock_drivers {
+    set larger [next_drive $master]
+    if {$larger eq ""} {
+      utl::warn FLW 626 "no larger drive than $master for $name"
+      continue
+    }
+    replace_cell [get_cells $name] $larger
+    utl::info FLW 627 "clock buffer $name sized from $master to [$larger name]"
+  }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
