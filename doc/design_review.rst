@@ -21,9 +21,11 @@ shown, the fix that the specification now carries, and the test or run that cove
      - The tree is balanced at the register clock pins through the gates. ASAP7 gates are sized by load, and
        the IHP wrapper drives its registers through a clock buffer.
      - The clock tree stage (flow/scripts/cts.tcl) and scripts/clock_tree.tcl, which measures insertion and
-       skew at the register clock pins at every corner (``make clock``). Routed, ASAP7 read 345.6 ps of
-       insertion and 63.2 ps of skew at SS (asap7-route-2), IHP 2.47 ns and 0.39 ns at the slow corner
-       (ihp-route-1), within 350 ps / 80 ps and 2.7 ns / 0.5 ns at every corner.
+       skew at the register clock pins at every corner (``make clock``). Routed, ASAP7 read 307.7 ps of
+       insertion and 53.3 ps of skew at SS (asap7-route-5), IHP 2.31 ns and 0.32 ns at the slow corner
+       (ihp-route-3, with 0.2 ns of useful skew on one branch), within 350 ps / 80 ps and 2.7 ns / 0.5 ns at
+       every corner. Each IHP gate is placed beside its branch buffer before the tree is built (ihp-route-1
+       left one 500 um apart, and its registers 0.27 ns early).
    * - DR-2
      - medium
      - At the full rate a packet has no free slot. Delaying symbols to insert one shifts every later window by
@@ -56,8 +58,8 @@ shown, the fix that the specification now carries, and the test or run that cove
      - A registered ``scan_en`` either puts a scan flop on the enable or delays shift by one edge.
      - ``clk``, ``scan_en`` and ``scan_in`` are not registered. ``scan_en`` is timed in ``shift`` mode.
      - scripts/scan_shift.sh (``make scan_shift``) shifts a random stream through every chain of a netlist
-       written from the database. It passes on the final netlists of both kits (asap7-route-2 and
-       ihp-route-1).
+       written from the database. It passes on the final netlists of both kits (asap7-route-5 and
+       ihp-route-3).
    * - DR-7
      - low
      - Samples 7 cycles apart are legal under "at most one every 3" and give a latency of 20 cycles. The effect
@@ -70,7 +72,7 @@ shown, the fix that the specification now carries, and the test or run that cove
      - The block took the whole 3% static drop, which leaves nothing for the chip grid.
      - The block's grid is designed for at most 1% of its own drop. The integration notes give the measured
        drop and pin current.
-     - Sign-off's static drop: ASAP7 0.57% (asap7-route-2), IHP 0.13% (ihp-route-1), both within the 1% of
+     - Sign-off's static drop: ASAP7 0.38% (asap7-route-5), IHP 0.13% (ihp-route-3), both within the 1% of
        the block's own grid. The integration notes start with the drop and the pin current of each level.
    * - R2-1
      - medium

@@ -19,19 +19,19 @@ of each rail, so the chip's own drop at the block's supply pins must stay under 
      - Budget of the block's grid
      - Run
    * - ``xpic_asap7``
-     - 17.8 mW
-     - 25.5 mA at 0.7 V
-     - 0.57% (3.98 mV)
-     - 0.43% (3.01 mV)
+     - 17.7 mW
+     - 25.3 mA at 0.7 V
+     - 0.34% (2.39 mV)
+     - 0.38% (2.63 mV)
      - 1%
-     - asap7-route-3
+     - asap7-route-5
    * - ``xpic_ihp``
-     - 69.5 mW
-     - 57.9 mA at 1.2 V
-     - 0.13% (1.58 mV)
-     - 0.13% (1.58 mV)
+     - 66.1 mW
+     - 55.1 mA at 1.2 V
+     - 0.13% (1.55 mV)
+     - 0.12% (1.42 mV)
      - 1%
-     - ihp-route-1
+     - ihp-route-3
 
 The ASAP7 supply pins are the M6 straps (13 for VDD and 14 for VSS). The drop was computed with every pin shape
 held at the ideal supply, so the chip must feed each strap. The IHP supply pins are the TopMetal1 straps.
@@ -55,17 +55,17 @@ reference, and each view's insertion delay tells the top's tree builder where th
    * - ``xpic_asap7``
      - 60% of the period (samples 45%)
      - 55% of the period
-     - 348 ps (mean 302 ps)
-     - 65 ps
+     - 307.7 ps (mean 274.1 ps)
+     - 53.3 ps
    * - ``xpic_ihp``
      - 60% of the period (samples 45%)
      - 55% of the period
-     - 2.47 ns (mean 2.35 ns)
-     - 0.39 ns
+     - 2.31 ns (mean 2.07 ns)
+     - 0.32 ns
 
 The insertion figures are from scripts/clock_tree.tcl at the register clock pins of the routed blocks of runs
-asap7-route-3 and ihp-route-1, with extracted parasitics. ``xpic_asap7`` is signed off and ``xpic_ihp`` is not.
-The ASAP7 Liberty views are not released: they miss the block's early clock-to-output timing by up to 37 ps.
+asap7-route-5 and ihp-route-3, with extracted parasitics. Both levels are signed off. On IHP the registers of
+``sincos/final_*`` are clocked 0.2 ns after the rest on purpose (useful skew); they have no port path.
 
 Timing views
 ------------

@@ -453,7 +453,7 @@ fixed. The placed counts scale from the synthesized ones by the ratio measured a
    * - Kit
      - Target placed cells
      - TAPS = 6
-     - TAPS = 12 (measured)
+     - TAPS = 12 (placed, asap7-place-2 and ihp-place-8)
      - TAPS = 18
    * - ASAP7
      - 45,000
@@ -471,8 +471,23 @@ have fewer inputs, every scan flop without a reset takes a tie cell, and repair 
 at TAPS = 12 has 59,114 cells (6,358 of them synthesis buffers, removed at the floorplan) against the 58,000
 planned for the size check.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 7ace8e1. The last changes had these reasons:
+
+- ihp-route-1 missed setup by 0.524 ns on the lane sum of cycle 10, whose compressor took a fifth, constant
+  row: the rounding constant now enters at lane 0's first accumulate (Arithmetic structure).
+- The placed IHP runs ihp-place-4 to ihp-place-8 missed setup on the LMS update, the rotated error and the
+  CORDIC and lane-sum adders, which led to the error scale 2^(15-k), the LMS resolve stage, Han-Carlson trees
+  where fanout bound and the carry-select saturation (Pipeline and Arithmetic structure).
+
+Later RTL changes need a reason from a report, a review or a failing test.
+
 The outline is a 2:1 rectangle sized from the cell area after the synthesis buffers are removed, at 62%
-utilization of the core. The figures below are from runs asap7-place-2 and ihp-place-8 and are not frozen yet.
+utilization of the core. At the frozen RTL the floorplan stage measured the following (runs asap7-route-4 and
+ihp-route-2; asap7-route-5 and ihp-route-3 continue those builds from the ECO stage), and this outline is the
+one for the locked limits:
 
 .. list-table::
    :header-rows: 1
@@ -481,20 +496,23 @@ utilization of the core. The figures below are from runs asap7-place-2 and ihp-p
      - Cell area at the floorplan
      - Core
      - Die
-     - Placed cell area
-     - Placed utilization
+     - Final cell area
+     - Final utilization
    * - ASAP7
-     - 6,619 um2
-     - 146.99 x 72.63 um
-     - 149.58 x 74.79 um
-     - 6,753 um2
-     - 63.6%
+     - 6,598.0 um2
+     - 147.042 x 72.360 um
+     - 149.040 x 74.520 um
+     - 7,071.8 um2 (asap7-route-4)
+     - 66.8%
    * - IHP
-     - 917,292 um2
-     - 1,724.2 x 858.1 um
-     - 1,746.4 x 873.2 um
-     - 971,827 um2
-     - 65.7%
+     - 914,138.3 um2
+     - 1,726.080 x 854.280 um
+     - 1,738.800 x 869.400 um
+     - 1,011,572 um2 (ihp-route-2)
+     - 68.6%
+
+Utilization at the outline is 62.34% (ASAP7) and 61.99% (IHP) by the floorplan check. The clock tree, the
+repair buffers and the hold buffers add the rest up to the final figures.
 
 Pins are placed by interface. The west edge carries, from north to south, the main stream, the phase and the
 cross-polarized samples, and the east edge the main stream and then the decision and error. Each
@@ -531,7 +549,15 @@ includes the registered reset and the tap clear, so that those registers load du
 
 The tree is balanced at the register clock pins through the gates, never at the gate pins, because a gate's own
 delay grows with its load. ASAP7 gates are sized from the ICG family by load, and the IHP wrapper drives its
-registers through a clock buffer.
+registers through a clock buffer. Each IHP gate is placed beside that buffer before the tree is built: placed
+apart, the unbuffered wire between them was estimated 0.17 ns slower than routed and left the lane-sum
+registers 0.27 ns early (ihp-route-1). After the tree, each gated branch whose mean register arrival is early
+by more than half a delay buffer gets delay buffers in front of its gate.
+
+One branch is balanced late on purpose (useful skew): on IHP the branch of ``sincos/final_*`` arrives 0.2 ns
+after the others, because the CORDIC's last two iterations into those registers bound setup at global route
+in the first run of the frozen RTL (-0.40 ns), while the rounding after them had 1.66 ns to spare. The skew
+limit of 0.5 ns counts it; ihp-route-2 read 0.33 ns at the slow corner by the project's clock script.
 
 Scan is full scan with 8 chains, stitched by placement after global placement. The scan ports are declared in
 the RTL, with ``scan_out`` tied low until insertion. ``scan_en`` is not registered, and drives the scan enables

@@ -183,6 +183,26 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 1,011,572
      - 68.6%
+   * - asap7-route-5
+     - 2ce81ea (from the ECO stage of asap7-route-4)
+     - GDS and sign-off (pass)
+     - +0.0365
+     - 0
+     - +0.0051
+     - 0
+     - 0
+     - 7,072
+     - 66.8%
+   * - ihp-route-3
+     - 2ce81ea (from the ECO stage of ihp-route-2)
+     - GDS and sign-off (pass)
+     - +0.0098
+     - 0
+     - +0.0558
+     - 0
+     - 0
+     - 1,011,699
+     - 68.6%
 
 Runs marked 'working tree' were made from states that were never committed as such. The first three have no
 record. ihp-place-5 to 7 differ from their neighbours by one change each, given in the ihp-place-8 record. In

@@ -1,15 +1,29 @@
 name,figure,value
 xpic_asap7,bench_cycles_per_symbol,6
 xpic_asap7,bench_xpol_to_error_cycles,16
-xpic_asap7,cell_area_um2,7114.35
-xpic_asap7,core_area_um2,10675.7
-xpic_asap7,die_area_um2,11187.1
+xpic_asap7,cell_area_um2,7071.77
+xpic_asap7,core_area_um2,10640
+xpic_asap7,die_area_um2,11106.5
 xpic_asap7,excepted_endpoints,0
 xpic_asap7,exceptions,2
-xpic_asap7,hold_slack_ns,0.003221
+xpic_asap7,hold_slack_ns,0.00508
 xpic_asap7,period_ns,1
-xpic_asap7,power_mw,17.8282
-xpic_asap7,setup_slack_ns,0.006372
-xpic_asap7,synth_cells,49103
+xpic_asap7,power_mw,17.6933
+xpic_asap7,setup_slack_ns,0.036458
+xpic_asap7,synth_cells,49064
 xpic_asap7,timed_endpoints,14030
-xpic_asap7,wire_length_um,159521
+xpic_asap7,wire_length_um,156801
+xpic_ihp,bench_cycles_per_symbol,6
+xpic_ihp,bench_xpol_to_error_cycles,16
+xpic_ihp,cell_area_um2,1.0117e+06
+xpic_ihp,core_area_um2,1.47456e+06
+xpic_ihp,die_area_um2,1.51171e+06
+xpic_ihp,excepted_endpoints,0
+xpic_ihp,exceptions,2
+xpic_ihp,hold_slack_ns,0.055848
+xpic_ihp,period_ns,6
+xpic_ihp,power_mw,66.0891
+xpic_ihp,setup_slack_ns,0.009829
+xpic_ihp,synth_cells,58929
+xpic_ihp,timed_endpoints,14030
+xpic_ihp,wire_length_um,2.16158e+06

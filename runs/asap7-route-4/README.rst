@@ -36,5 +36,5 @@ Own checks
 - Liberty views, late and early, at SS, TT and FF: worst difference 1.76, 1.65 and 1.59 ps (limit 10 ps);
 - the LEF abstract.
 
-A later run rebuilt the ECO stage with the scaled parasitics of commit 8b5b0a1; at ASAP7's scale of 1
-and with no clock net over 250 um it changed nothing, and the database stayed as here.
+The ECO stage changed after this run (commits 8b5b0a1 and 2ce81ea); asap7-route-5 reruns it and the stages
+after it on this database.

@@ -33,8 +33,11 @@ x = 213 to 248 um and one at x = 1,326 um.
 
 The record item failed because the pending row for record had nothing under it (this run wrote its figures).
 
-What the next run changed (commit 8b5b0a1): the ECO stage reads its extraction scaled per corner as
-sign-off does, buffers clock nets longer than 400 um, and repairs with rebuffering after a full global route.
+The ECO stage was then changed (commits 8b5b0a1 and 2ce81ea): it reads its extraction scaled per corner as
+sign-off does (which reproduces -0.127 ns and TNS -0.52 ns on this database), repairs with rebuffering after a
+full global route, and sizes up the clock buffers behind registers with too much clock slew. A first version
+buffered every clock net over 400 um with repair_clock_nets; that moved register arrivals by up to 0.8 ns (skew
+1.09 ns, hold -0.6 ns at the slow corner), and the database was dropped before sign-off.
 
 Own checks
 ----------
