@@ -474,7 +474,7 @@ planned for the size check.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 7ace8e1. The last changes had these reasons:
+The RTL is frozen at commit 54697d8. The last changes had these reasons:
 
 - ihp-route-1 missed setup by 0.524 ns on the lane sum of cycle 10, whose compressor took a fifth, constant
   row: the rounding constant now enters at lane 0's first accumulate (Arithmetic structure).

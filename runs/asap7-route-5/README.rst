@@ -3,7 +3,7 @@ asap7-route-5
 
 ASAP7 at 1.0 GHz: the build of asap7-route-4 continued from the ECO stage with the stage scripts of commit
 2ce81ea, 7 threads, through ``make signoff KIT=asap7 RECORD=--record``. The RTL is the frozen RTL of commit
-7ace8e1. The layout is that of asap7-route-4 (its picture stands for both).
+54697d8. The layout is that of asap7-route-4 (its picture stands for both).
 
 The ECO stage read +36.5 ps of setup and +5.1 ps of hold at the extracted parasitics (scale 1 at every ASAP7
 corner) and no register with more than 0.08 ns of clock slew at SS, so it changed nothing.

@@ -3,7 +3,7 @@ ihp-route-3
 
 IHP SG13G2 at 6.0 ns: the build of ihp-route-2 continued from the ECO stage with the stage scripts of commit
 2ce81ea, 7 threads, through ``make signoff KIT=ihp RECORD=--record``: a full ``signoff run`` in both modes at
-the slow, typical and fast corners, then the project's own checks. The RTL is the frozen RTL of commit 7ace8e1.
+the slow, typical and fast corners, then the project's own checks. The RTL is the frozen RTL of commit 54697d8.
 
 .. image:: routed.png
    :width: 600
