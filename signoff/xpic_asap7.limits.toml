@@ -52,3 +52,9 @@ max = 6
 [[goal]]
 figure = "bench_xpol_to_error_cycles"
 max = 19
+
+# outline frozen with the RTL: 149.040 x 74.520 um, 2:1, 62% of the core at the floorplan's cell area
+[[goal]]
+figure = "die_area_um2"
+min = 11106.0
+max = 11107.0
