@@ -29,6 +29,9 @@
   "rtl/asap7/clock_gate.sv"
  ],
  "inc": [],
+ "defines": {
+  "XPIC_TAPS": "12"
+ },
  "clocks": [
   {
    "port": "clk",
@@ -57,13 +60,17 @@
    "+test=packets",
    "+test=reset",
    "+test=reset_random +verilator+rand+reset+2 +verilator+seed+3",
+   "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
    "+test=delay",
    "+test=phase",
    "+test=gaps",
    "+test=config",
    "+test=spacing",
    "+test=stress"
-  ]
+  ],
+  "defines": {
+   "XPIC_TAPS": "12"
+  }
  },
  "spec": "doc/plan.rst",
  "model": "model/xpic_model.py",

@@ -165,10 +165,11 @@ def check_reset_timing():
     assert all(o["main_out_valid"] == 0 for o in out[1:])
 
 
-def check_window():
+def check_window(taps):
     # samples before and after the strobe, D = 1 moves the window two samples back
-    for delay, expected in ((1, [400, 300, 200, 100] + [0] * 8), (0, [600, 500, 400, 300, 200, 100] + [0] * 6)):
-        model = m.XpicModel(12, 1)
+    for delay, newest in ((1, [400, 300, 200, 100]), (0, [600, 500, 400, 300, 200, 100])):
+        expected = (newest + [0] * taps)[:taps]
+        model = m.XpicModel(taps, 1)
         events = [(4, packet(1, D=delay))]
         for n in range(8):
             events.append((10 + 3 * n, sample(100 * (n + 1), -n)))
@@ -202,7 +203,8 @@ def main():
         check_update_visibility(spacing)
     check_word_timing()
     check_reset_timing()
-    check_window()
+    for taps in (6, 12):
+        check_window(taps)
     check_taps_sizes()
     print(f"model self-test passed, largest sin/cos error {worst:.4f} LSB")
     return 0

@@ -1,5 +1,10 @@
+// XPIC_TAPS sets the tap count of a build (6, 12 or 18); each level's design description defines it
+`ifndef XPIC_TAPS
+`define XPIC_TAPS 12
+`endif
+
 module xpic #(
-  parameter int TAPS = 12
+  parameter int TAPS = `XPIC_TAPS
 ) (
   input  logic        clk,
   input  logic        rst_n,

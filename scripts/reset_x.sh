@@ -17,7 +17,7 @@ for file in $VERILOG_FILES; do
   grep -v "assert property" $file > $out/rtl/$(basename $file)
 done
 
-iverilog -g2012 -o $out/rtl.vvp -s reset_x_tb $(dirname $0)/reset_x_tb.sv $out/rtl/*.sv $models > $out/rtl_compile.log 2>&1 \
+iverilog -g2012 -DXPIC_TAPS=$XPIC_TAPS -o $out/rtl.vvp -s reset_x_tb $(dirname $0)/reset_x_tb.sv $out/rtl/*.sv $models > $out/rtl_compile.log 2>&1 \
   || { cat $out/rtl_compile.log; echo "FAIL reset_x: no RTL simulation built"; exit 1; }
 vvp -n $out/rtl.vvp | tee $out/rtl.log
 grep -qx "RESET X PASS" $out/rtl.log
@@ -26,7 +26,7 @@ echo "reset_x: RTL of $KIT in $((SECONDS - start)) s"
 # the same on the database's netlist, with scan_en low
 start=$SECONDS
 $(dirname $0)/netlist.sh $database $out/netlist
-iverilog -g2012 -o $out/netlist.vvp -s reset_x_tb $(dirname $0)/reset_x_tb.sv $out/netlist/netlist.v $out/netlist/cells.v \
+iverilog -g2012 -DXPIC_TAPS=$XPIC_TAPS -o $out/netlist.vvp -s reset_x_tb $(dirname $0)/reset_x_tb.sv $out/netlist/netlist.v $out/netlist/cells.v \
   $out/netlist/clock_gates.v > $out/netlist_compile.log 2>&1 \
   || { cat $out/netlist_compile.log; echo "FAIL reset_x: no netlist simulation built"; exit 1; }
 vvp -n $out/netlist.vvp | tee $out/netlist.log

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef XPIC_TAPS
+`define XPIC_TAPS 12
+`endif
+
 module reset_x_tb;
 
   localparam int MAX_CYCLES = 32768;
@@ -63,6 +67,7 @@ module reset_x_tb;
   logic [71:0] word;
   logic [70:0] east;
   string test;
+  string folder;
   int cycles;
   int first;
   int release_cycle;
@@ -102,8 +107,9 @@ module reset_x_tb;
       stimulus[i] = 'x;
     header[0] = 'x;
     word = 'x;
-    $readmemh({"tests/cases/", test, ".stim.hex"}, stimulus);
-    $readmemh({"tests/cases/", test, ".expect.hex"}, header, 0, 0);
+    folder = $sformatf("tests/cases/taps%0d/", `XPIC_TAPS);
+    $readmemh({folder, test, ".stim.hex"}, stimulus);
+    $readmemh({folder, test, ".expect.hex"}, header, 0, 0);
     instance_id = header[0][3:0];
 
     // the case's own stimulus from the cycle after its reset
@@ -113,7 +119,7 @@ module reset_x_tb;
     if (first + cycles <= MAX_CYCLES)
       word = stimulus[first + cycles - 1];
     if (first + cycles > MAX_CYCLES || $isunknown(word) || $isunknown(instance_id)) begin
-      $display("FAIL reset_x: tests/cases/%s has no %0d cycles of stimulus after its reset", test, cycles);
+      $display("FAIL reset_x: %s%s has no %0d cycles of stimulus after its reset", folder, test, cycles);
       $fatal(1);
     end
 

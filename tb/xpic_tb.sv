@@ -1,5 +1,11 @@
+// the RTL's default, so that the bench reads the cases of the size that the design elaborates
+`ifndef XPIC_TAPS
+`define XPIC_TAPS 12
+`endif
+
 module xpic_tb;
 
+  localparam int TAPS = `XPIC_TAPS;
   localparam int MAX_CYCLES = 32768;
   localparam int MAX_EVENTS = 16384;
   localparam int SHOWN = 12;
@@ -62,10 +68,12 @@ module xpic_tb;
   logic [95:0] expected [MAX_EVENTS + 1];
 
   string test;
+  string folder;
   real period_ns;
   int cycles;
   int check_from;
   int events;
+  int case_taps;
   logic [7:0] flags;
 
   logic [70:0] actual;
@@ -174,21 +182,33 @@ module xpic_tb;
     for (int i = 0; i < MAX_CYCLES; i++)
       stimulus[i] = '0;
 
-    $readmemh({"tests/cases/", test, ".stim.hex"}, stimulus);
-    $readmemh({"tests/cases/", test, ".expect.hex"}, expected);
+    folder = $sformatf("tests/cases/taps%0d/", TAPS);
+    $readmemh({folder, test, ".stim.hex"}, stimulus);
+    $readmemh({folder, test, ".expect.hex"}, expected);
     cycles = int'(expected[0][95:72]);
     check_from = int'(expected[0][71:48]);
     events = int'(expected[0][47:24]);
+    case_taps = int'(expected[0][19:12]);
     flags = expected[0][11:4];
     instance_id = expected[0][3:0];
     if (cycles < 1 || cycles > MAX_CYCLES || events < 1 || events > MAX_EVENTS || check_from < 1) begin
-      $display("case %s: no valid header in tests/cases/%s.expect.hex", test, test);
+      $display("case %s: no valid header in %s%s.expect.hex", test, folder, test);
       $display("BENCH FAIL");
       $finish;
       disable run;
     end
-    $display("case %s: %0d cycles, checked from cycle %0d, instance %0d, period %0.3f ns", test, cycles, check_from,
-             instance_id, period_ns);
+    if (case_taps != TAPS) begin
+      if (case_taps == 0)
+        $display("case %s: %s%s.expect.hex has no TAPS in its header", test, folder, test);
+      else
+        $display("case %s: %s%s.expect.hex was written for TAPS = %0d, the design has TAPS = %0d", test, folder,
+                 test, case_taps, TAPS);
+      $display("BENCH FAIL");
+      $finish;
+      disable run;
+    end
+    $display("case %s: %0d cycles, checked from cycle %0d, instance %0d, TAPS = %0d, period %0.3f ns", test, cycles,
+             check_from, instance_id, TAPS, period_ns);
 
     fork
       forever #(period_ns / 2.0) clk = ~clk;

@@ -6,7 +6,9 @@ export KIT = ihp
 
 # synthesis
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(PROJECT_ROOT)/rtl/ihp/clock_gate.sv
-export VERILOG_TOP_PARAMS = TAPS 12
+# tap count: the level's design description defines XPIC_TAPS for synthesis and the bench alike
+export XPIC_TAPS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["defines"]["XPIC_TAPS"])' $(PROJECT_ROOT)/designs/xpic_ihp.json)
+export VERILOG_DEFINES = -DXPIC_TAPS=$(XPIC_TAPS)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ihp/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 6000
