@@ -45,6 +45,16 @@ check aspect [expr {$width == 2 * $height}] \
   [format "die %.3f x %.3f um" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
 
 set core [$block getCoreArea]
+if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
+  set outline [lmap box [list $die $core] {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($value) / $dbu}]}
+  }]
+  set frozen [lmap box [list $::env(DIE_AREA) $::env(CORE_AREA)] {lmap value $box {format %.3f $value}}]
+  check outline [expr {$outline eq $frozen}] "die and core [join $outline { / }], frozen [join $frozen { / }]"
+} else {
+  check outline 0 "no frozen outline in the kit's settings (DIE_AREA, CORE_AREA)"
+}
+
 set used 0.0
 foreach inst [$block getInsts] {
   set used [expr {$used + [area_of $inst]}]

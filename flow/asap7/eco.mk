@@ -1,6 +1,7 @@
 # ECO stage and hand-off views: capacitance of each corner against the kit's extraction rules, as sign-off
-# scales it, and the clock slew at the slow corner above which a clock buffer is sized up
+# scales it, and the clock-pin slew at the typical corner above which a clock buffer is sized up, 5 ps inside
+# sign-off's 60 ps
 export CAPACITANCE_SCALE_slow = 1
 export CAPACITANCE_SCALE_typical = 1
 export CAPACITANCE_SCALE_fast = 1
-export ECO_CLOCK_SLEW_NS = 0.08
+export ECO_CLOCK_SLEW_NS = 0.055

@@ -4,6 +4,10 @@ export CLOCK_GATE_CELLS = ICG*
 export CLOCK_GATE_OUTPUT = GCLK
 export TIE_PINS = TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L
 export CORE_UTILIZATION = 62
+
+# outline frozen with the RTL at 62% of the core and 2:1 (um)
+export DIE_AREA = 0 0 149.040 74.520
+export CORE_AREA = 0.972 1.080 148.014 73.440
 export CORE_MARGIN = 1.08
 export SITE = asap7sc7p5t
 export TRACKS_TCL = $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
@@ -45,6 +49,14 @@ export HOT_SPOT_PADDING = 1
 # scan stitching: columns of each chain's serpentine (even), tie cells that scan_out loses
 export SCAN_COLUMNS = 6
 export TIE_CELLS = TIE*
+export SCAN_CLOCK_PIN = CLK
+# chains take each gated branch's flops in one run: ASAP7's clock-to-output is short against the skew
+# between gated branches
+export SCAN_BY_BRANCH = 1
+
+# tie cells shared by the tied pins in a square of this side (um), up to a fanout
+export TIE_DISTANCE = 4
+export TIE_FANOUT = 8
 
 # reports: the cells counted against the SLVT share
 export FAST_VT_CELLS = *_ASAP7_75t_SL

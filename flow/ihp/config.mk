@@ -17,5 +17,8 @@ export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# constants at module ports (sign extension, rounding, carry-in) are folded across the kept hierarchy;
+# without it they held 11,564 tie cells and the gates behind them at TAPS = 12
+export SYNTH_OPT_HIER = 1
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 

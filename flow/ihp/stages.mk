@@ -4,6 +4,10 @@ export CLOCK_GATE_CELLS = sg13g2_slgcp_1
 export CLOCK_GATE_OUTPUT = GCLK
 export TIE_PINS = sg13g2_tiehi/L_HI sg13g2_tielo/L_LO
 export CORE_UTILIZATION = 62
+
+# outline frozen with the RTL at 62% of the core and 2:1 (um), TAPS = 6
+export DIE_AREA = 0 0 1262.520 631.260
+export CORE_AREA = 11.520 7.560 1251.840 623.700
 export CORE_MARGIN = 7.56
 export SITE = CoreSite
 export TRACKS_TCL = $(PROJECT_ROOT)/flow/ihp/tracks.tcl
@@ -38,6 +42,14 @@ export HOT_SPOT_PADDING = 1
 # scan stitching: columns of each chain's serpentine (even), tie cells that scan_out loses
 export SCAN_COLUMNS = 6
 export TIE_CELLS = sg13g2_tie*
+export SCAN_CLOCK_PIN = CLK
+# chains take each gated branch's flops in one run where the skew between branches costs hold buffers;
+# IHP's clock-to-output covers it (3 hold buffers on 1,920 such links at TAPS = 12)
+export SCAN_BY_BRANCH = 0
+
+# tie cells shared by the tied pins in a square of this side (um), up to a fanout
+export TIE_DISTANCE = 25
+export TIE_FANOUT = 8
 
 # reports: the kit has one threshold voltage
 export FAST_VT_CELLS = none
@@ -64,10 +76,8 @@ export CTS_DELAY_BUFFER = sg13g2_buf_2
 export CTS_DELAY_STEP = 0.1
 export CTS_BALANCE_ROUNDS = 6
 
-# clock tree: useful skew (gate, ns). The CORDIC's last two iterations into sincos/final_* bound setup at
-# global route in the folded-constant run (-0.40 ns at final_x, TNS -12 ns), while the paths out of those
-# registers, to the rounded sine and cosine, had 1.66 ns to spare
-export CTS_USEFUL_SKEW = sincos/final_gate/gate 0.2
+# clock tree: useful skew (gate, ns), none at TAPS = 6
+export CTS_USEFUL_SKEW =
 
 # clock tree: timing repair margins (ns) at both corners; the tree's repair aims 0.1 ns above zero
 export SETUP_SLACK_MARGIN = 0

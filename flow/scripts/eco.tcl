@@ -51,21 +51,22 @@ foreach corner [sta::scenes] {
   }
 }
 
-# clock buffers whose registers see more than ECO_CLOCK_SLEW_NS of slew at the slow corner are sized up.
+# clock buffers whose registers see more than ECO_CLOCK_SLEW_NS of slew at the typical corner are sized up.
 # Buffering a clock wire would move its registers' arrival (repair_clock_nets on 15 nets of ihp-route-2 gave
 # 1.09 ns of skew), a larger driver moves it by a few ps.
 set block [ord::get_db_block]
+set clock_slew_report $::env(BUILD_DIR)/6_2_eco_clock_slew.txt
+exec env CLOCK_SLEW_DB=6_1_fill.odb SPEF=[file rootname $spef]_typical.spef CLOCK_SLEW_REPORT=$clock_slew_report \
+  openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(PROJECT_ROOT)/flow/scripts/clock_slew.tcl \
+  > $::env(BUILD_DIR)/6_2_eco_clock_slew.log 2>@ stderr
 set slow_clock_drivers {}
-foreach pin [sta::all_registers -clock_pins] {
-  # get_property gives the slew in the user unit (ns on IHP, ps on ASAP7)
-  if {[sta::time_ui_sta [get_property $pin slew_max]] <= $::env(ECO_CLOCK_SLEW_NS) * 1e-9} continue
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $driver] != 1} continue
-  set cell [get_cells -of_objects $driver]
-  set lib_cell [lindex [get_lib_cells */[get_property $cell ref_name]] 0]
-  if {![$lib_cell is_buffer]} continue
-  dict set slow_clock_drivers [get_full_name $cell] [get_property $cell ref_name]
+set listing [open $clock_slew_report]
+while {[gets $listing line] >= 0} {
+  lassign $line cell master slew pin
+  utl::info FLW 628 "clock pin $pin: $slew ns of slew at the typical corner, driven by $cell ($master)"
+  dict set slow_clock_drivers $cell $master
 }
+close $listing
 # the next drive strength of the same buffer, from names that end in the drive (sg13g2_buf_8 to sg13g2_buf_16)
 proc next_drive {master} {
   if {![regexp {^(.*_)([0-9]+)$} $master -> prefix drive]} {
