@@ -14,11 +14,6 @@ foreach lib $::env(LIBERTY_[string toupper $corner]) {
 read_db $::env(ODB)
 source $::env(RC_TCL)
 
-# unrouted clock wires are estimated on the tree's layer, as the clock tree stage estimates them
-if {[info exists ::env(CTS_WIRE_LAYER)]} {
-  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-}
-
 proc read_parasitics {} {
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)

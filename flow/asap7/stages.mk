@@ -22,7 +22,7 @@ export LIBERTY_SLOW = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIBERTY)/asa
 export LIBERTY_FAST = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIBERTY)/asap7sc7p5t_, \
   AO_$(vt)_FF_nldm_211120.lib.gz INVBUF_$(vt)_FF_nldm_220122.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz \
   SIMPLE_$(vt)_FF_nldm_211120.lib.gz SEQ_$(vt)_FF_nldm_220123.lib))
-export RC_TCL = $(FLOW_HOME)/platforms/asap7/setRC.tcl
+export RC_TCL = $(PROJECT_ROOT)/flow/asap7/rc.tcl
 
 # scan: DFFHQNxN becomes SDFHxN, whose only output is QN, so every chain inverts at each flop
 export SCAN_SWAP = DFFHQNx SDFHx
@@ -66,9 +66,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # clock tree: clock gates sized by the registers that they drive (up to N registers, then size),
-# trunks estimated on M5 (19 ohm/um, the platform's clock estimate is 51), a BUFx12 tree
+# a BUFx12 tree
 export CLOCK_GATE_SIZES = 16 x1 32 x2 64 x3 128 x4 100000 x5
-export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20

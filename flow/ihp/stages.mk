@@ -16,7 +16,7 @@ export TAP_CELL =
 # timing corners of the own stages
 export LIBERTY_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export LIBERTY_FAST = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export RC_TCL = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export RC_TCL = $(PROJECT_ROOT)/flow/ihp/rc.tcl
 
 # scan: sg13g2_dfrbp(q)_N becomes sg13g2_sdfrbp(q)_N
 export SCAN_SWAP = sg13g2_df sg13g2_sdf
@@ -61,7 +61,6 @@ export MAX_ROUTING_LAYER = Metal5
 # clock tree: the kit has one clock gate size, and the clock_gate wrapper drives its registers through
 # a buffer; Liberty's fanout limit of 8 binds the tree too, so leaves take 8 registers at most
 export CLOCK_GATE_SIZES =
-export CTS_WIRE_LAYER = Metal4
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_BUFFERS = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8

@@ -42,9 +42,6 @@ if {$joined} {
 }
 utl::info FLW 613 "$joined clock gates placed beside their branch buffers"
 
-# clock wires are estimated on the layer that carries the tree's trunks
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
