@@ -14,8 +14,9 @@ endif
 
 BUILD ?= build/flow/$(KIT)
 export BUILD_DIR := $(abspath $(BUILD))
-THREADS ?= 8
-CPUS ?= 0-7
+# the recorded runs used 7 threads; placement differs with the count, so keep it
+THREADS ?= 7
+CPUS ?= 0-6
 export THREADS
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -28,7 +29,7 @@ $(BUILD)/$(1).sum: $(2) FORCE
 endef
 
 define stage
-$(call stamp,$(1),$(2) flow/$(KIT)/stages.mk flow/scripts/load.tcl $(SDC_FILE) $(3))
+$(call stamp,$(1),$(2) flow/$(KIT)/stages.mk flow/scripts/load.tcl $(RC_TCL) $(SDC_FILE) $(3))
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	$(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1).log
 endef
@@ -40,7 +41,7 @@ ORFS_WORK = $(BUILD_DIR)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 ORFS_REPORTS = $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 
-$(eval $(call stamp,1_synth,$(VERILOG_FILES) flow/$(KIT)/config.mk $(SDC_FILE)))
+$(eval $(call stamp,1_synth,$(VERILOG_FILES) designs/xpic_$(KIT).json flow/$(KIT)/config.mk $(SDC_FILE)))
 $(BUILD)/1_synth.odb: $(BUILD)/1_synth.sum
 	rm -rf $(ORFS_WORK)
 	taskset -c $(CPUS) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/$(KIT)/config.mk) \
@@ -85,7 +86,8 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb
 $(eval $(call stage,5_1_grt,$(BUILD)/4_cts.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl flow/scripts/repair.tcl,flow/scripts/global_route.tcl))
 $(eval $(call stage,5_2_drt,$(BUILD)/5_1_grt.sum flow/scripts/routing.tcl,flow/scripts/detail_route.tcl))
 $(eval $(call stage,6_1_fill,$(BUILD)/5_2_drt.sum,flow/scripts/fill.tcl))
-$(eval $(call stage,6_2_eco,$(BUILD)/6_1_fill.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl flow/$(KIT)/eco.mk,flow/scripts/eco.tcl))
+$(eval $(call stage,6_2_eco,$(BUILD)/6_1_fill.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl flow/$(KIT)/eco.mk \
+  flow/scripts/clock_slew.tcl scripts/extract_spef.tcl,flow/scripts/eco.tcl))
 $(eval $(call stage,6_final,$(BUILD)/6_2_eco.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl,flow/scripts/final.tcl))
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb
@@ -150,17 +152,33 @@ picture: $(BUILD)/3_place.odb
 	ODB=$(BUILD)/3_place.odb DEF=$(BUILD)/3_place.def $(OPENROAD) flow/scripts/write_def.tcl > $(BUILD)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_place.def $(BUILD)/3_place.png $(PICTURE_LEFS)
 
+# placed cells by class, and a picture of them coloured by unit; the final database unless STAGE is given
+.PHONY: cell_classes unit_picture
+cell_classes:
+	ODB=$(BUILD)/$(CHECK_STAGE).odb SYNTH_STAT=$(BUILD)/1_synth_stat.txt CELLS_CSV=$(BUILD)/$(CHECK_STAGE)_cells.csv \
+	  $(OPENROAD) scripts/cell_classes.tcl 2>&1 | tee $(BUILD)/$(CHECK_STAGE)_cells.log
+
+unit_picture:
+	ODB=$(BUILD)/$(CHECK_STAGE).odb SYNTH_STAT=$(BUILD)/1_synth_stat.txt CELLS_CSV=$(BUILD)/$(CHECK_STAGE)_cells.csv \
+	  INSTANCES=$(BUILD)/$(CHECK_STAGE)_instances.txt $(OPENROAD) scripts/cell_classes.tcl 2>&1 | tee $(BUILD)/$(CHECK_STAGE)_cells.log
+	$(PYTHON_EXE) scripts/unit_picture.py $(BUILD)/$(CHECK_STAGE)_instances.txt $(BUILD)/$(CHECK_STAGE)_units.png \
+	  "$(DESIGN_NAME)_$(KIT) $(CHECK_STAGE)"
+
 # constraints and taps of the placed database in every mode and corner
 early: $(BUILD)/3_place.odb
 	signoff run signoff/xpic_$(KIT).toml --early $(BUILD)/3_place.odb --out build/signoff/early_$(KIT)
 
-# adder proofs, model self-test, then bench, coverage and mutants on the RTL
+# adder proofs, model self-test, the cases of every size against the committed ones, then bench, coverage and
+# mutants on the RTL of each level at its own size
 function:
 	scripts/prove_adder.sh
 	cd model && python3 test_model.py
-	python3 model/gen_cases.py > /dev/null && git diff --exit-code --stat tests/cases
+	python3 model/gen_cases.py > /dev/null
+	git diff --exit-code --stat tests/cases
+	untracked=$$(git ls-files --others --exclude-standard tests/cases) && test -z "$$untracked" || \
+	  { echo "cases not committed:" $$untracked; exit 1; }
 	signoff run signoff/xpic_asap7.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function_asap7
-	signoff run signoff/xpic_ihp.toml --only lock,design,bench -j 2 --out build/signoff/function_ihp
+	signoff run signoff/xpic_ihp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function_ihp
 
 CI_THREADS ?= 7
 CI_CPUS_ASAP7 ?= 0-6
@@ -195,10 +213,12 @@ vt_share:
 	mkdir -p $(CHECKS)
 	ODB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) scripts/vt_share.tcl 2>&1 | tee $(CHECKS)/vt_share.log
 
-# hand-off views of the routed block: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF at each corner
+# hand-off views of the routed block: GDS, LEF abstract, netlist, Liberty and SPEF at each corner, and SDC of each
+# mode at each corner
 VIEWS = $(BUILD)/views
 VIEW_STAGE ?= 6_final
 VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
 VIEW_CLOCK = clk
 export LIBERTY_TYPICAL ?= $(subst _SS_,_TT_,$(subst slow_1p08V_125C,typ_1p20V_25C,$(LIBERTY_SLOW)))
 ifeq ($(KIT),asap7)
@@ -208,6 +228,13 @@ VIEW_NAME_fast = FF
 CLOCK_INSERTION_PS = 350
 CLOCK_SKEW_PS = 80
 VIEW_TOLERANCE_PS = 10
+# array of the E-band modem: the keep-out is 25 M4 tracks, one for each of the 23 pins of a gap and one for the
+# vias at each row of pins, and the step keeps every instance on the M4 tracks (0.048 um) and rows (0.27 um)
+ARRAY = column 8
+ARRAY_KEEP_OUT = 1.2
+ARRAY_STEP = 2.16
+ARRAY_STRAP_LAYER = M6
+ARRAY_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 else
 VIEW_NAME_slow = slow_1p08V_125C
 VIEW_NAME_typical = typ_1p20V_25C
@@ -215,12 +242,20 @@ VIEW_NAME_fast = fast_1p32V_m40C
 CLOCK_INSERTION_PS = 2700
 CLOCK_SKEW_PS = 500
 VIEW_TOLERANCE_PS = 60
+# array of the licensed-band modem, stacked: the keep-out is 25 Metal3 tracks, as on ASAP7, and the step keeps
+# both instances on the Metal3 tracks (0.42 um) and rows (3.78 um)
+ARRAY = column 2
+ARRAY_KEEP_OUT = 10.5
+ARRAY_STEP = 3.78
+ARRAY_STRAP_LAYER = TopMetal1
+ARRAY_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 endif
 VIEW_NAMES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME_$(corner)))
-VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .lef .v _func.sdc _shift.sdc \
-  $(foreach name,$(VIEW_NAMES),_$(name).lib _$(name)_early.lib _$(name).spef))
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .lef .v \
+  $(foreach name,$(VIEW_NAMES),_$(name).lib _$(name)_early.lib _$(name).spef \
+  $(foreach mode,$(VIEW_MODES),_$(mode)_$(name).sdc)))
 
-.PHONY: views clock
+.PHONY: views clock array pin_table
 
 $(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/$(VIEW_STAGE).gds
 	mkdir -p $(VIEWS)
@@ -229,10 +264,6 @@ $(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/$(VIEW_STAGE).gds
 $(VIEWS)/$(DESIGN_NAME).v: $(BUILD)/$(VIEW_STAGE).odb
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/$(VIEW_STAGE).v $@
-
-$(VIEWS)/$(DESIGN_NAME)_%.sdc: constraints/$(KIT)/%.sdc
-	mkdir -p $(VIEWS)
-	cp $< $@
 
 $(VIEWS)/$(DESIGN_NAME).lef: $(BUILD)/$(VIEW_STAGE).odb scripts/lef_abstract.tcl
 	mkdir -p $(VIEWS)
@@ -272,13 +303,90 @@ $(VIEWS)/check/liberty_$(2).log: $(VIEWS)/$(DESIGN_NAME)_$(2).lib $(VIEWS)/$(DES
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner),$(VIEW_NAME_$(corner)),$(CAPACITANCE_SCALE_$(corner)))))
 
+# With scan_en held at 1, OpenSTA propagates no clock through the ASAP7 kit's ICG cells while their falling arc
+# from CLK to GCLK carries its when condition, so the hand-off sessions read the kit's sequential Liberty
+# without that condition.
+HANDOFF_LIBERTY = $(VIEWS)/liberty
+ifeq ($(KIT),asap7)
+handoff_liberty = $(foreach lib,$(LIBERTY_$(1)),\
+  $(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIBERTY)/$(notdir $(lib)),$(lib)))
+
+$(HANDOFF_LIBERTY)/%.lib: $(ASAP7_LIBERTY)/%.lib
+	mkdir -p $(HANDOFF_LIBERTY)
+	awk '/^ *(timing|internal_power|pin|cell) \(/ {fall = 0} /timing_type : combinational_fall;/ {fall = 1} \
+	  fall && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";/ {next} 1' $< > $@
+else
+handoff_liberty = $(LIBERTY_$(1))
+endif
+handoff_liberty_files = $(filter $(HANDOFF_LIBERTY)/%,$(call handoff_liberty,$(1)))
+handoff_liberty_env = $(if $(call handoff_liberty_files,$(1)),LIBERTY_$(1)="$(call handoff_liberty,$(1))")
+LIBERTY_KEY_slow = SLOW
+LIBERTY_KEY_typical = TYPICAL
+LIBERTY_KEY_fast = FAST
+
+# hand-off SDC of each mode and corner in plain numbers, each in a session of its own; the copy of the block's
+# own SDC that earlier views held is removed, since a top can't read it
+define handoff_sdc
+$(VIEWS)/$(DESIGN_NAME)_$(3)_$(2).sdc: $(VIEWS)/$(DESIGN_NAME)_$(2).spef constraints/$(KIT)/$(3).sdc \
+  scripts/handoff_sdc.tcl scripts/view_session.tcl $(call handoff_liberty_files,$(LIBERTY_KEY_$(1)))
+	rm -f $(VIEWS)/$(DESIGN_NAME)_$(3).sdc
+	$(call handoff_liberty_env,$(LIBERTY_KEY_$(1))) ODB=$(BUILD)/$(VIEW_STAGE).odb SPEF=$$< \
+	  SDC=constraints/$(KIT)/$(3).sdc TIMING_CORNER=$(1) CORNER_NAME=$(2) HANDOFF_SDC=$$@ \
+	  $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(VIEWS)/handoff_$(3)_$(2).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+  $(eval $(call handoff_sdc,$(corner),$(VIEW_NAME_$(corner)),$(mode)))))
+
+# the hand-off SDC in a fresh session of the netlist against the block's own constraints, port by port
+define handoff_check
+$(VIEWS)/check/handoff_sdc_$(2).log: $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode)_$(2).sdc) \
+  $(VIEWS)/$(DESIGN_NAME).v scripts/check_handoff_sdc.tcl scripts/view_session.tcl \
+  $(call handoff_liberty_files,$(LIBERTY_KEY_$(1)))
+	mkdir -p $(VIEWS)/check
+	rm -f $$@ $$@.new $$@.failed; status=0; for mode in $(VIEW_MODES); do \
+	  rm -f $(VIEWS)/check/handoff_block_$$$${mode}_$(2).slacks; \
+	  $(call handoff_liberty_env,$(LIBERTY_KEY_$(1))) ODB=$(BUILD)/$(VIEW_STAGE).odb \
+	    SPEF=$(VIEWS)/$(DESIGN_NAME)_$(2).spef SDC=constraints/$(KIT)/$$$$mode.sdc TIMING_CORNER=$(1) \
+	    SLACKS=$(VIEWS)/check/handoff_block_$$$${mode}_$(2).slacks $(OPENROAD) scripts/check_handoff_sdc.tcl \
+	    > $(VIEWS)/check/handoff_block_$$$${mode}_$(2).log 2>&1 || status=1; \
+	  $(call handoff_liberty_env,$(LIBERTY_KEY_$(1))) NETLIST=$(VIEWS)/$(DESIGN_NAME).v \
+	    SPEF=$(VIEWS)/$(DESIGN_NAME)_$(2).spef \
+	    HANDOFF_SDC=$(VIEWS)/$(DESIGN_NAME)_$$$${mode}_$(2).sdc TIMING_CORNER=$(1) \
+	    BLOCK_SLACKS=$(VIEWS)/check/handoff_block_$$$${mode}_$(2).slacks TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
+	    taskset -c $(CPUS) sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl >> $$@.new 2>&1 || status=1; \
+	done; grep -E "^(HANDOFF_SDC|worst difference|[0-9]+ block slacks)" $$@.new; \
+	  if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else mv $$@.new $$@.failed; fi; exit $$$$status
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_check,$(corner),$(VIEW_NAME_$(corner)))))
+
 $(VIEWS)/check/abstract.log: $(VIEWS)/$(DESIGN_NAME).lef $(foreach name,$(VIEW_NAMES),$(VIEWS)/$(DESIGN_NAME)_$(name).lib) \
   scripts/check_abstract.py
 	mkdir -p $(VIEWS)/check
 	$(PYTHON_EXE) scripts/check_abstract.py $(filter %.lef %.lib,$^) > $@.new; status=$$?; cat $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $@.failed; fi; exit $$status
 
-views: $(VIEW_FILES) $(VIEWS)/check/abstract.log $(foreach name,$(VIEW_NAMES),$(VIEWS)/check/liberty_$(name).log)
+# the product's array built from the abstract: no overlap, every pin reachable across the keep-out, straps in
+# line; ARRAY_PITCH, when given, replaces the pitch derived from the keep-out
+ARRAY_PITCH ?=
+$(VIEWS)/check/array.log: $(VIEWS)/$(DESIGN_NAME).lef scripts/array_check.tcl FORCE
+	mkdir -p $(VIEWS)/check
+	rm -f $@ $@.failed
+	LEF_VIEW=$< TECH_LEF=$(ARRAY_TECH_LEF) ARRAY="$(ARRAY)" ARRAY_KEEP_OUT=$(ARRAY_KEEP_OUT) ARRAY_STEP=$(ARRAY_STEP) \
+	  ARRAY_STRAP_LAYER=$(ARRAY_STRAP_LAYER) ARRAY_PITCH=$(ARRAY_PITCH) $(OPENROAD) scripts/array_check.tcl \
+	  > $@.new 2>&1; \
+	  status=$$?; grep -vE "^\[INFO ODB" $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else mv $@.new $@.failed; fi; exit $$status
+
+array: $(VIEWS)/check/array.log
+
+# pin tables of the abstract for the integration notes; RUN_NAME names the build in the generated line
+RUN_NAME ?=
+pin_table: $(VIEWS)/$(DESIGN_NAME).lef scripts/pin_table.py
+	mkdir -p doc/generated
+	$(PYTHON_EXE) scripts/pin_table.py $< doc/generated/pins_$(KIT).rst $(RUN_NAME)
+
+views: $(VIEW_FILES) $(VIEWS)/check/abstract.log $(foreach name,$(VIEW_NAMES),$(VIEWS)/check/liberty_$(name).log) \
+  $(foreach name,$(VIEW_NAMES),$(VIEWS)/check/handoff_sdc_$(name).log) $(VIEWS)/check/array.log
 
 # insertion delay and skew at the register clock pins of a stage, every corner; the views' parasitics once routed
 CLOCK_STAGE ?= $(VIEW_STAGE)

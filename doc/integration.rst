@@ -1,8 +1,86 @@
 Integration notes
 =================
 
+Milksnake-XPIC goes to chip integration as two hard macros built from one RTL: ``xpic_asap7`` at 1.0 GHz, of
+which the E-band modem die places 8 in one column, and ``xpic_ihp`` at 6.0 ns, of which the licensed-band modem
+die places 2. Both macros are cell ``xpic``. Each has one clock, ``clk``, one synchronous reset, ``rst_n``, and
+8 scan chains. Every functional input is registered at the boundary and every output comes straight from a
+register, so the top sees only register-to-pin and pin-to-register paths.
+
+The ASAP7 figures below are from run asap7-route-5. The IHP figures are from run ihp-route-3, which was built at
+TAPS = 12. ``xpic_ihp`` is being rebuilt at TAPS = 6, and every IHP figure of outline, pin position, pitch,
+supply and timing will change with that build. The pin order, the layers and the conventions will not.
+
+Views
+-----
+
+``make views KIT=asap7`` (or ``KIT=ihp``) writes the views of the final database into the build's views folder
+and checks them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - layout
+     - ``xpic.gds``
+     - the routed block with its cells
+   * - abstract
+     - ``xpic.lef``
+     - outline, pins and supply straps, and obstructions over every layer that the block uses
+   * - netlist
+     - ``xpic.v``
+     - the final netlist, flat
+   * - timing, late
+     - ``xpic_CORNER.lib``
+     - port arcs and insertion delay for max analysis
+   * - timing, early
+     - ``xpic_CORNER_early.lib``
+     - the same for min analysis
+   * - parasitics
+     - ``xpic_CORNER.spef``
+     - extracted from the final database, scaled to the corner
+   * - constraints
+     - ``xpic_MODE_CORNER.sdc``
+     - the block's constraints of mode ``func`` or ``shift`` at the corner, in plain numbers
+
+CORNER is SS, TT and FF on ASAP7 and slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C on IHP.
+
+Pins
+----
+
+Every signal pin sits on an edge and is one rectangle. Horizontal pins are on M4 (ASAP7) and Metal3 (IHP),
+vertical pins on M5 and Metal2. The west edge carries, from north to south, the main stream, the phase and the
+cross-polarized samples. The east edge carries the main stream and then the decision and error, and each
+``main_out_*`` pin sits at exactly the height of its ``main_in_*`` partner, so a straight horizontal wire joins
+the block to the source and sink of its stream. ``clk`` is at the middle of the north edge. The south edge
+carries, from west to east, ``rst_n`` and ``instance_id`` and then each chain's ``scan_in`` and ``scan_out``, with
+``scan_en`` in the middle. ``scan_en`` is at the same x as ``clk``. The meaning of every port is given in the
+Milksnake-XPIC interface description (Ports).
+
+The tables are generated from the LEF abstract by ``make pin_table KIT=... RUN_NAME=...``.
+
+ASAP7
+~~~~~
+
+.. include:: generated/pins_asap7.rst
+
+IHP
+~~~
+
+The IHP table is from the abstract of the TAPS = 12 reference run ihp-route-3. Its positions will change with
+the TAPS = 6 outline.
+
+.. include:: generated/pins_ihp.rst
+
 Supply
 ------
+
+The ASAP7 supply pins are the M6 straps, 13 for VDD and 14 for VSS, horizontal across the block at 5.4 um per
+net. The chip owns M7 and above, so its M7 straps drop onto them. The IHP supply pins are the TopMetal1 straps,
+vertical at 75.6 um per net, and TopMetal2 is left to the chip. The block's drop was computed with every pin
+shape held at the ideal supply, so the chip must feed every strap.
 
 The block's own static drop and its supply current at the typical corner, with the workload of the testbench
 (one symbol every 6 cycles at the full clock), are given below. The chip's grid takes the rest of the 3% budget
@@ -31,41 +109,138 @@ of each rail, so the chip's own drop at the block's supply pins must stay under 
      - 0.13% (1.55 mV)
      - 0.12% (1.42 mV)
      - 1%
-     - ihp-route-3
+     - ihp-route-3 (TAPS = 12)
 
-The ASAP7 supply pins are the M6 straps (13 for VDD and 14 for VSS). The drop was computed with every pin shape
-held at the ideal supply, so the chip must feed each strap. The IHP supply pins are the TopMetal1 straps.
+Arrays
+------
 
-Port timing
------------
+Both products place their instances in one column, each instance unflipped, with the same x and a fixed
+pitch in y. Every instance's west inputs then face the sources of its streams and its east outputs their
+sinks, and the gap between two instances holds the clock pin of the lower one and the south pins of the upper
+one, 23 pins in all. The keep-out is the least gap. It gives each of those pins a horizontal track of its own
+on the layer of the east and west pins, and one more track at each row of pins for the vias, which is 25
+tracks: 1.2 um of M4 on ASAP7 and 10.5 um of Metal3 on IHP. Half of the keep-out belongs to the pins of each
+neighbour, since ``clk`` of one instance faces ``scan_en`` of the next at the same x. The pitch is the block's
+height and the keep-out, rounded up to a step that keeps every instance on the chip's tracks of the east and
+west pins and on the standard-cell rows.
 
-Every port delay in the block's constraints counts from the mean arrival of ``clk`` at the block's registers at
-each corner and mode, not from the ``clk`` pin. A top that balances its tree against the block's insertion delay
-keeps that convention, so its registers switch together with the block's. The Liberty views use the same
-reference, and each view's insertion delay tells the top's tree builder where the block's registers are.
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Instances
+     - Keep-out
+     - Step
+     - Pitch
+     - Gap
+     - Array
+   * - E-band modem (ASAP7)
+     - 8 in a column
+     - 1.2 um
+     - 2.16 um (M4 tracks 0.048 um, rows 0.27 um)
+     - 77.76 um
+     - 3.24 um
+     - 149.04 x 618.84 um
+   * - licensed-band modem (IHP)
+     - 2 stacked
+     - 10.5 um
+     - 3.78 um (Metal3 tracks 0.42 um, rows 3.78 um)
+     - 880.74 um (ihp-route-3)
+     - 11.34 um (ihp-route-3)
+     - 1,738.8 x 1,750.14 um (ihp-route-3)
+
+The two IHP instances are stacked rather than placed side by side. Side by side, the inputs of the eastern
+instance would face the outputs of the western one, and its streams would have to cross the other instance,
+over which only TopMetal2 is free. Stacked, both keep their west inputs and east outputs on the column's sides,
+as on ASAP7.
+
+The chip feeds the supply straps from the layer above, M7 on ASAP7 and TopMetal2 on IHP, since the abstract's
+obstructions cover the rest of the strap layer and the straps end inside the outline. In the ASAP7 column the
+M6 straps of every instance span the same x (0.972 to 148.014 um from the instance's origin), so every M7 strap
+of the chip crosses all eight. In the IHP column the TopMetal1 straps of both instances lie at the same x, so
+both take the same via pattern from the chip's TopMetal2 straps.
+
+``make array KIT=...`` builds the product's array from the LEF abstract in OpenROAD and checks that the pitch is
+a multiple of the step, that no two instances overlap or come closer than the keep-out, that in front of every
+signal pin a strip as wide as the pin and half the keep-out deep is free of every neighbour's shapes and pin
+strips on the pin's layer, and that the supply straps of all instances are in line and free of the block's
+shapes on the layer above. ``ARRAY_PITCH`` replaces the derived pitch for a trial.
+
+Clock
+-----
+
+``clk`` drives every register through the block's tree, which is balanced at the register clock pins through the
+clock gates. A top balances its own tree against the block's insertion delay, which each Liberty view states.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Input budget inside the block
-     - Output budget inside the block
-     - Clock insertion (SS or slow)
+     - Insertion, slow corner
+     - Mean register arrival, slow corner
      - Skew at the registers
+     - Run
    * - ``xpic_asap7``
-     - 60% of the period (samples 45%)
-     - 55% of the period
-     - 307.7 ps (mean 274.1 ps)
+     - 307.7 ps
+     - 274.1 ps
      - 53.3 ps
+     - asap7-route-5
    * - ``xpic_ihp``
-     - 60% of the period (samples 45%)
-     - 55% of the period
-     - 2.31 ns (mean 2.07 ns)
+     - 2.31 ns
+     - 2.07 ns
      - 0.32 ns
+     - ihp-route-3 (TAPS = 12)
 
-The insertion figures are from scripts/clock_tree.tcl at the register clock pins of the routed blocks of runs
-asap7-route-5 and ihp-route-3, with extracted parasitics. Both levels are signed off. On IHP the registers of
-``sincos/final_*`` are clocked 0.2 ns after the rest on purpose (useful skew); they have no port path.
+Insertion and mean are late arrivals at the register clock pins, by scripts/clock_tree.tcl with extracted
+parasitics. On IHP the registers of ``sincos/final_*`` are clocked 0.2 ns after the rest on purpose (useful
+skew). They have no port path.
+
+Port timing
+-----------
+
+Every port delay in the block's constraints counts from the mean arrival of ``clk`` at the block's registers at
+each corner and mode, not from the ``clk`` pin. A top that balances its tree against the block's insertion
+delay keeps that convention, so its registers switch together with the block's and the budgets below hold
+between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Input delay, main stream, phase and south pins
+     - Input delay, cross-polarized samples
+     - Output delay
+     - Hold (input and output)
+   * - ``xpic_asap7``
+     - 400 ps (40%)
+     - 550 ps (55%)
+     - 450 ps (45%)
+     - 0
+   * - ``xpic_ihp``
+     - 2.4 ns (40%)
+     - 3.3 ns (55%)
+     - 2.7 ns (45%)
+     - 0
+
+The constraints find the reference at run time. They take the register clock pin whose arrival is nearest the
+mean at every corner and refer each delay to its arrival, late for ``-max`` and early for ``-min``. The
+sign-off installation supplies that helper, so the hand-off SDC resolves it into numbers at the ``clk`` pin: an
+input delay adds the reference register's arrival at that corner, and an output delay subtracts it. Each file
+names the reference register and its early and late arrival in a comment above the port delays. For example, at
+SS in mode ``func`` (asap7-route-5) the reference register's arrival is 228.942 ps early and 275.532 ps late, so
+the west inputs carry ``-max`` 675.532 ps and ``-min`` 228.942 ps, the samples ``-max`` 825.532 ps, and the
+outputs ``-max`` 174.468 ps and ``-min`` -228.942 ps. At the IHP slow corner (ihp-route-3, TAPS = 12) the
+arrival is 1.870 ns early and 2.067 ns late.
+
+The hand-off SDC also carries the clock with its uncertainty and propagation, on-chip variation with the 5%
+derates, case analysis of ``scan_en``, and the boundary drivers and loads of the block's constraints. With the
+hand-off netlist and the corner's SPEF it gives the block's own timing of that mode and corner. ``make views``
+reads each file in a fresh OpenSTA session with only the netlist, the SPEF and the kit's Liberty (on ASAP7 with
+the correction given under Test) and compares the worst setup and hold slack of every port, and the worst slack
+of the block, with the block's own constraints on the final database. The check fails on a difference above 10
+ps (ASAP7) or 60 ps (IHP), on a port timed on one side only, or on a register that no clock reaches. On the
+databases of asap7-route-5 and ihp-route-3 every port matched within 0.002 ps in both modes at all three
+corners.
 
 Timing views
 ------------
@@ -76,8 +251,20 @@ reads them as a pair, for example ``read_liberty -max xpic_SS.lib`` and ``read_l
 xpic_SS_early.lib`` in OpenSTA. The two differ only in the clock-to-output tables: the block's early
 clock-to-output is shorter than its late one by more than the derates give (the early slews on the tree), and
 one table cannot carry both. The setup and hold constraints and the insertion delays in both views take the
-block's derated values at that corner. The views are written without a driving cell on the clock port, and
-the top applies its own derates (5% early and late) to the arcs.
+block's derated values at that corner. The arcs count from the ``clk`` pin, so a top that reads the views with
+its tree balanced against the stated insertion delay times the block's ports under the convention above. The
+views are written without a driving cell on the clock port, and the top applies its own derates (5% early and
+late) to the arcs. Every port arc and the insertion delay match the routed block within 1.8 ps on ASAP7
+(asap7-route-5) and 1.9 ps on IHP (ihp-route-3).
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must stay low for at least 4 cycles. It is registered once at the
+boundary before it reaches the control registers, the taps and the sample buffer, while the boundary valid
+registers take it directly, so the ports refuse a word in exactly the cycles in which ``rst_n`` is low.
+``instance_id`` is a static strap that names the instance in configuration packets, and is not reset. The
+specification (Reset) gives the state after reset, and the specification (Configuration packets) the packets.
 
 Test
 ----
@@ -85,4 +272,12 @@ Test
 ``scan_en`` high selects shift. It drives every scan enable and every clock gate's test enable directly, with
 no register. Shift runs at 100 MHz (ASAP7) and 50 MHz (IHP) through 8 chains from ``scan_in[i]`` to
 ``scan_out[i]``. ASAP7 scan flops have only an inverting output, so a chain inverts its data once for each flop.
-The chain lengths are in the scan listing of the build.
+The chain lengths are in the scan listing of the build. The hand-off SDC of mode ``shift`` times the chains at
+the shift period with ``scan_en`` held high.
+
+On ASAP7, OpenSTA loses the gated clocks when ``scan_en`` is held high by case analysis. The falling arc from
+``CLK`` to ``GCLK`` of the kit's ICG cells carries the condition ``(ENA) + (!ENA * SE)``, and with it in place
+the timer propagates no clock through the gates in that mode, so the registers behind them are left without a
+clock (3,461 registers of asap7-route-5 at SS). A top that times mode ``shift`` in OpenSTA must read the kit's
+sequential Liberty without that condition, as ``make views`` does for its own sessions. Mode ``func`` and the
+IHP kit are not affected.

@@ -64,6 +64,8 @@ export CLOCK_GATE_SIZES =
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_BUFFERS = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
+# the tree builder may leave more on a trunk: the tree stage splits them
+export CTS_MAX_FANOUT = 8
 export CTS_CLUSTER_DIAMETER = 60
 # the root's trunks across the 1.7 mm die need repeaters 200 um apart: at 100 um, eight of them gave
 # 2.6 ns of insertion at the slow corner

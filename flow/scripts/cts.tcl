@@ -49,6 +49,50 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -balance_levels -repair_clock_nets
 
+# the kit's fanout limit binds clock nets too, but where a branch's trunk needs no repeater the tree builder
+# hangs up to 16 leaf buffers on one net (ihp-route-4): their loads are split, west to east, under new buffers
+if {[info exists ::env(CTS_MAX_FANOUT)]} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set [string tolower [$mterm getIoType]] [$mterm getName]
+  }
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+      }
+    }
+    if {[llength $loads] <= $::env(CTS_MAX_FANOUT)} continue
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr {([llength $loads] + $::env(CTS_MAX_FANOUT) - 1) / $::env(CTS_MAX_FANOUT)}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * [llength $loads] / $groups}] \
+        [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+      incr split
+      set buffer [odb::dbInst_create $block $master clock_split_$split]
+      set branch [odb::dbNet_create $block clock_split_$split]
+      $branch setSigType CLOCK
+      [$buffer findITerm $input] connect $net
+      [$buffer findITerm $output] connect $branch
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $buffer setLocation \
+        [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+      $buffer setPlacementStatus PLACED
+    }
+    utl::info FLW 616 "[$net getName]: [llength $loads] loads split under $groups buffers"
+  }
+}
+
 # port budgets follow the tree: the constraints are read again, now against the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
