@@ -1,9 +1,3 @@
-# Per-net wires of a routed database (STEP wires), or the setup timing of one source of parasitics in sign-off's
-# order (STEP timing), for scripts/rc_fit.py.
-# ODB names the database, LIBERTY the slow corner's files, SDC the constraints, OUT the output prefix.
-# STEP timing also takes CORNER (the scene's name), PARASITICS (spef, placement or global_routing), and SPEF or
-# RC_TCL for it.
-
 suppress_message STA 1111
 suppress_message STA 1212
 

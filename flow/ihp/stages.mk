@@ -80,10 +80,11 @@ export CTS_BALANCE_ROUNDS = 6
 # clock tree: useful skew (gate, ns), none at TAPS = 6
 export CTS_USEFUL_SKEW =
 
-# clock tree: timing repair margins (ns) at both corners; the tree's repair aims 0.1 ns above zero
-export SETUP_SLACK_MARGIN = 0
+# timing repair margins (ns) at both corners. Setup repair after the tree, at global route and in the ECO
+# aims 0.1 ns above zero: global route reads long nets optimistic against sign-off (ihp-route-5 read
+# +0.024 ns there and -0.006 ns at sign-off, on the CORDIC's cosine into the derotator)
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
-export CTS_SETUP_SLACK_MARGIN = 0.1
 
 # global route: the tree's trunks on Metal3 to Metal5; Metal2 and Metal3 kept loose, which shortens
 # detailed routing on this kit

@@ -75,7 +75,7 @@ if {[info exists ::env(CTS_MAX_FANOUT)]} {
         [expr {($group + 1) * [llength $loads] / $groups - 1}]]
       incr split
       set buffer [odb::dbInst_create $block $master clock_split_$split]
-      set branch [odb::dbNet_create $block clock_split_$split]
+      set branch [odb::dbNet_create $block clknet_split_$split]
       $branch setSigType CLOCK
       [$buffer findITerm $input] connect $net
       [$buffer findITerm $output] connect $branch
