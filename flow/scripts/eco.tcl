@@ -50,6 +50,11 @@ foreach corner [sta::scenes] {
     }
   }
 }
+# slew and capacitance against the Liberty's and the SDC's limits
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$electrical} {
+  lappend failing "$electrical slew or capacitance violations"
+}
 
 # clock buffers whose registers see more than ECO_CLOCK_SLEW_NS of slew at the typical corner are sized up.
 # Buffering a clock wire would move its registers' arrival (repair_clock_nets on 15 nets of ihp-route-2 gave
@@ -87,7 +92,8 @@ if {[dict size $slow_clock_drivers]} {
 }
 
 if {![llength $failing]} {
-  utl::info FLW 621 "no setup or hold violation and no clock slew over the limit at the extracted parasitics, nothing to change"
+  utl::info FLW 621 "no setup, hold, slew or capacitance violation and no clock slew over the limit at the extracted\
+    parasitics, nothing to change"
   file copy -force $::env(BUILD_DIR)/6_1_fill.odb $::env(BUILD_DIR)/6_2_eco.odb
   exit
 }
@@ -120,9 +126,15 @@ if {[catch {
     replace_cell [get_cells $name] $larger
     utl::info FLW 627 "clock buffer $name sized from $master to [$larger name]"
   }
+  # long nets of wide fanout (the scan enable of the sample buffer and tap bank) read up to 13% over the slew
+  # limit at sign-off in asap7-route-6, where global route, whose fitted capacitance reads long nets low, saw
+  # them within it
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  # hold is repaired only where it fails: 33 buffers for endpoints inside the stage margin left a scan input
+  # without pin access in asap7-route-6 (DRT-1231)
+  repair_timing -hold -hold_margin 0 -verbose
 
   # only new and resized cells move
   set locked {}
@@ -161,8 +173,25 @@ if {[catch {
   }
   utl::info FLW 623 "[dict size $nets] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(BUILD_DIR)/6_2_eco_drt.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+
+  # a pin beside a moved cell can lose its access point (DRT-1231 in asap7-route-6, on a flop that the repair
+  # did not touch): every signal wire then goes, the guides stay, and the router runs once more
+  if {[catch {
+    detailed_route -output_drc $::env(BUILD_DIR)/6_2_eco_drt.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  } route_message]} {
+    if {![string match *DRT-1231* $route_message]} {
+      error $route_message
+    }
+    utl::warn FLW 629 "detailed route stopped on a pin without access point, routing every signal net again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $::env(BUILD_DIR)/6_2_eco_drt.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  }
 } message]} {
   utl::warn FLW 624 "repair failed, 6_2_eco.odb stays as filled: $message"
   exit
