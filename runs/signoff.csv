@@ -15,15 +15,15 @@ xpic_asap7,timed_endpoints,14030
 xpic_asap7,wire_length_um,156801
 xpic_ihp,bench_cycles_per_symbol,6
 xpic_ihp,bench_xpol_to_error_cycles,16
-xpic_ihp,cell_area_um2,1.0117e+06
-xpic_ihp,core_area_um2,1.47456e+06
-xpic_ihp,die_area_um2,1.51171e+06
+xpic_ihp,cell_area_um2,499838
+xpic_ihp,core_area_um2,764211
+xpic_ihp,die_area_um2,796978
 xpic_ihp,excepted_endpoints,0
 xpic_ihp,exceptions,2
-xpic_ihp,hold_slack_ns,0.055848
+xpic_ihp,hold_slack_ns,0.049535
 xpic_ihp,period_ns,6
-xpic_ihp,power_mw,66.0891
-xpic_ihp,setup_slack_ns,0.009829
-xpic_ihp,synth_cells,58929
-xpic_ihp,timed_endpoints,14030
-xpic_ihp,wire_length_um,2.16158e+06
+xpic_ihp,power_mw,34.627
+xpic_ihp,setup_slack_ns,0.026686
+xpic_ihp,synth_cells,31271
+xpic_ihp,timed_endpoints,10100
+xpic_ihp,wire_length_um,1.05732e+06

@@ -161,6 +161,9 @@ proc classify {inst} {
     "clock gate" { return "clock gates" }
   }
   if {$kind eq "buffer" && [on_clock_net $inst]} {
+    if {[string match clock_split_* $leaf]} {
+      return "clock buffers"
+    }
     if {!$inserted} {
       return "clock gate drivers"
     }
