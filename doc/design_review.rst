@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
-A second reading of the plan added three cases (R2-1 to R2-3). Each finding below has a failing case that was
+A second reading of the plan added three cases (R2-1 to R2-3), and a review of the first signed-off builds
+added DR-9, DR-10 and R3-1 to R3-10. Each finding below has a failing case that was
 shown, the fix that the specification now carries, and the test or run that covers it.
 
 .. list-table::
@@ -98,6 +99,95 @@ shown, the fix that the specification now carries, and the test or run that cove
      - Specification, section Arithmetic structure. The CORDIC iteration adds and the lane-sum add moved to
        Han-Carlson where placed IHP timing showed buffered Sklansky fanout (runs ihp-place-4 and ihp-place-6).
        scripts/prove_adder.sh proves both trees at every width used.
+   * - DR-9
+     - high
+     - The bench read one case folder for both levels. The workload's outputs at TAPS = 6 first differ from
+       those at 12 in cycle 58 (``main_out_i`` 14014 against 14017), so one level's bench would always fail.
+     - One case folder per size (tests/cases/taps12, tests/cases/taps6), chosen by the define ``XPIC_TAPS``
+       that sets TAPS in each level's design description. The size is written into the expected-output
+       header, the bench stops with BENCH FAIL when it differs, and the case check regenerates both folders
+       and compares them with the committed ones.
+     - The bench, coverage and mutants of each level at its own size, through ``signoff`` in CI
+       (``make function``): every run passes on ``xpic_asap7`` at TAPS = 12 and on ``xpic_ihp`` at TAPS = 6.
+   * - DR-10
+     - medium
+     - "Nearest the planned count" was ambiguous. Read against the size check's ceiling, it would pick TAPS = 12
+       on IHP.
+     - The deciding count is the placed count against the planned 45,000 (ASAP7) and 29,000 (IHP), with the
+       synthesized counts as a cross-check.
+     - The placed counts of both sizes on both kits in the specification (Size and floorplan).
+   * - R3-1
+     - high
+     - IHP at TAPS = 12 placed 74,801 cells, 2.6 times the planned 29,000.
+     - ``xpic_ihp`` is built at TAPS = 6 with one lane. The specification corrects the planned count to the
+       measured one and gives its cause.
+     - IHP synthesis and placement at TAPS = 6: 31,271 cells synthesized, 31,709 placed (ihp-route-6).
+   * - R3-2
+     - medium
+     - About 23,000 cells added by the IHP flow were not accounted for. 15,698 of them were tie cells, one for
+       every tied pin, and ASAP7 had 2,357 hold buffers.
+     - Constants at module ports are folded in IHP synthesis, tie cells are shared after placement, and the
+       ASAP7 chains take each gated branch's flops in one run.
+     - The cell class table of each final database (``make cell_classes``) in the specification: IHP 1,179
+       tie cells and 56 hold buffers (ihp-route-6), ASAP7 1,161 tie cells and 630 hold buffers at global route
+       (asap7-route-6).
+   * - R3-3
+     - medium
+     - The floorplan stage computed the outline from the cell area on every run, so any netlist change moved
+       the frozen outline.
+     - Die and core are fixed in each kit's stage settings once frozen.
+     - The floorplan check, which fails on another outline (seen once on the IHP placement checked against the
+       ASAP7 outline: ``FAIL outline``) and on utilization more than one point off 62%.
+   * - R3-4
+     - high
+     - Global route read -0.393 ns and the flow's nominal extraction +0.078 ns on ihp-route-2, where sign-off
+       read -0.127 ns, so closure depended on the ECO stage.
+     - The wire RC of placement and global route is fitted per corner to sign-off's extraction of a routed
+       database (scripts/rc_fit.py), and the ECO stage reads its extraction scaled as sign-off scales it.
+     - The correlation table of each level in runs/ (ihp-route-6, asap7-route-6). Global route lies within 70 ps
+       (IHP, 1.2% of the period) and 17 ps (ASAP7, 1.7%)
+       of sign-off.
+   * - R3-5
+     - low
+     - The layout pictures showed routing only, so the placement of the units could not be read from them.
+     - Placement pictures with the cells coloured by unit (``make unit_picture``).
+     - The unit pictures of both final databases in runs/ and the README. A fence that would have moved the
+       CORDIC next to its readers was tried and dropped (ihp-place-11).
+   * - R3-6
+     - medium
+     - The IHP placement depended on the thread count, while the Makefile's default was not the recorded one.
+     - The Makefile's default is 7 threads, the count of every recorded run.
+     - The release run from a clean checkout repeats the recorded figures (``make signoff`` and sign-off's
+       record check).
+   * - R3-7
+     - low
+     - The ECO stage judged clock slew at the slow corner as a stand-in for sign-off's typical-corner limit.
+     - The ECO stage times the typical corner in a session of its own (flow/scripts/clock_slew.tcl) against
+       10 ps (IHP) and 5 ps (ASAP7) inside sign-off's limits.
+     - The ECO stage's clock slew report of each routed run (ihp-route-6, asap7-route-6).
+   * - R3-8
+     - high
+     - The hand-off SDC was a copy of the block's constraints, which source a file of the sign-off installation
+       for the mean clock arrival, so a top could not read it.
+     - The hand-off SDC of each mode and corner is written from the routed block in plain numbers
+       (scripts/handoff_sdc.tcl), one corner a session.
+     - ``make views``: each hand-off SDC is read in a fresh STA session with only the netlist, SPEF and Liberty,
+       and every port's setup and hold slack is compared with the block's own constraints (within 0.002 ps on
+       both kits). The check failed once on an input delay edited by 15 ps and once on a port left out.
+   * - R3-9
+     - medium
+     - The README's figures came from several commits and runs.
+     - The README names the commit and run of every figure. Release 1.0 is cut from one clean-checkout run of
+       both levels.
+     - The release record in runs/ once both outlines are locked goals (the IHP outline is not yet, so the
+       release waits).
+   * - R3-10
+     - medium
+     - No array pitch, keep-out or strap alignment was given for the products' arrays.
+     - The integration notes give the pitch and keep-out of each product's column, and how the supply straps
+       of stacked instances line up.
+     - ``make array`` builds each product's array from the LEF abstract and checks overlap, pin access across
+       the keep-out and strap alignment. It failed once on a pitch smaller than the block.
 
 The budget reviewer's estimate of the complex-product stage (Booth tree and a 25-bit add in one cycle at the
 ASAP7 slow corner) was not a fault. The MAC units keep products and accumulators in carry-save form, so that

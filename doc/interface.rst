@@ -5,6 +5,10 @@ Every port is synchronous to the rising edge of ``clk``. Every functional input 
 and every output comes straight from a register. The cycle numbers and arithmetic that the ports carry are
 defined in the specification (doc/plan.rst), whose cycle 0 is the cycle of a main word at the west edge.
 
+The ports are the same at every tap count. ``xpic_asap7`` has TAPS = 12 and ``xpic_ihp`` TAPS = 6, the counts
+whose placed cells come nearest each level's planned size. Both carry one symbol every 6 cycles with the same
+latencies, and their outputs differ only through the filter's length.
+
 Ports
 -----
 

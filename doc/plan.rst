@@ -2,9 +2,10 @@ Milksnake-XPIC specification
 ============================
 
 Milksnake-XPIC cancels the cross-polarization interference in one carrier of a microwave backhaul modem. It
-takes the T/2 sample stream of the companion polarization's receiver, filters it with a 12-tap complex adaptive
-FIR, rotates the result into the carrier phase of this polarization and adds it to the main equalizer's soft
-symbol. A slicer then forms the decision and the error, and two LMS units adapt the taps from the error.
+takes the T/2 sample stream of the companion polarization's receiver, filters it with a complex adaptive FIR of
+TAPS taps, rotates the result into the carrier phase of this polarization and adds it to the main equalizer's
+soft symbol. A slicer then forms the decision and the error, and an LMS unit in each lane adapts the taps from
+the error.
 
 The block is a hard macro, built flat from one SystemVerilog RTL in two kits.
 
@@ -14,18 +15,23 @@ The block is a hard macro, built flat from one SystemVerilog RTL in two kits.
    * - Kit
      - Clock
      - Symbol rate
+     - TAPS
      - Product
    * - ASAP7
      - 1.0 GHz
      - 166.7 MBd
+     - 12 (two lanes)
      - E-band multi-carrier modem, 8 instances in one column
    * - IHP SG13G2
      - 166 MHz (6.0 ns)
      - 27.7 MBd
+     - 6 (one lane)
      - licensed-band split-mount modem, 2 instances
 
 Both builds carry one symbol every 6 cycles. The levels are ``xpic_asap7`` and ``xpic_ihp``, and the top
-module is ``xpic`` with the parameter ``TAPS``.
+module is ``xpic`` with the parameter ``TAPS`` (6, 12 or 18). Its default is the define ``XPIC_TAPS``, 12 when
+undefined, and each level's design description defines it for synthesis and testbench alike. Each level takes
+the tap count whose placed cell count comes nearest its planned size (Size and floorplan).
 
 Data flow
 ---------
@@ -442,34 +448,117 @@ is used where the path has time for its extra levels.
 Size and floorplan
 ------------------
 
-TAPS is 12 in both kits. It is the RTL's default, so that the testbench verifies the RTL that each level
-builds. The cell counts of the synthesized netlists, split by unit, give the count at the other sizes: the
-lanes scale with TAPS/6, the sample buffer with TAPS + 24 entries and the tap bank with TAPS, and the rest is
-fixed. The placed counts scale from the synthesized ones by the ratio measured at TAPS = 12.
+Each level takes the tap count whose placed cell count comes nearest its planned count, about 45,000 placed
+cells on ASAP7 and 29,000 on IHP. The synthesized counts are a cross-check. The ``cells`` figure of each
+level's limits is only the ceiling of the size check and does not decide. The count of a level with another
+tap count comes from a placement of that size with the same flow and a computed outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Kit
-     - Target placed cells
+     - Planned placed cells
      - TAPS = 6
-     - TAPS = 12 (placed, asap7-place-2 and ihp-place-8)
-     - TAPS = 18
+     - TAPS = 12
+     - TAPS
    * - ASAP7
      - 45,000
-     - about 35,400
-     - 49,677
-     - about 64,000
+     - 29,036 placed in asap7-place-3 (32,377 synthesized)
+     - 45,346 placed in asap7-route-6 (49,064 synthesized)
+     - 12
    * - IHP
      - 29,000
-     - about 52,800
-     - 74,801
-     - about 96,800
+     - 31,709 placed in ihp-route-6 (31,271 synthesized)
+     - 45,968 placed in ihp-place-12 (47,832 synthesized)
+     - 6
 
-TAPS = 12 is nearest in ASAP7, whose netlist has 49,103 cells against the 90,000 planned for the size check. In IHP every size is far above the first estimate of 29,000, because its cells
-have fewer inputs, every scan flop without a reset takes a tie cell, and repair adds buffers. The IHP netlist
-at TAPS = 12 has 59,114 cells (6,358 of them synthesis buffers, removed at the floorplan) against the 58,000
-planned for the size check.
+TAPS = 18 adds a third lane and is further off on both kits. The IHP build at TAPS = 6 is 9% above the
+planned 29,000, which is corrected here to 31,700 placed cells (ihp-route-6). Synthesis gives 26,635 cells
+of logic, flops and clock gates. The clock tree adds 941 cells under the kit's fanout limit of 8, the clock
+gates' drivers included, and placement and timing repair add 2,945 buffers, most of them on the long buses
+between units. With 1,179 tie cells and 9 antenna diodes that makes 31,709. Neither logic nor padding is added
+or cut to reach a size.
+
+Two flow settings remove cells that serve no function. IHP synthesis folds the constants at module ports (sign
+extension, rounding constants, carries) into the logic behind them (``SYNTH_OPT_HIER``); with every module
+kept and nothing folded, the TAPS = 6 netlist had 38,944 cells and 10,335 tie cells once placed (ihp-place-9).
+ASAP7 keeps its synthesis unchanged, because its outline was frozen with that netlist, and folding removes
+10.7% of its cell area, which would leave the frozen outline about 56% full. On both kits the stitch stage, after
+global placement, shares one tie cell among the tied pins of a square (25 um on IHP, 4 um on ASAP7), up to 8
+pins. IHP has 4,880 tied pins and 1,179 tie cells, ASAP7 6,928 and 1,161, where one tie cell a pin gave
+10,335 (ihp-place-9) and 6,928 (asap7-route-5).
+
+On ASAP7 the scan chains also take the flops of each gated clock branch in one run. Neighbours on different
+branches see the skew between the branches, which ASAP7's short clock-to-output at the fast corner turns into
+hold repair: asap7-route-5 had 2,357 hold buffers, 2,088 of them on scan inputs, and asap7-route-6 had 630,
+283 of them on scan inputs. IHP's
+clock-to-output covers that skew, so its chains follow the placement alone.
+
+The placed cells of each final database by class (``make cell_classes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ASAP7 (asap7-route-6)
+     - IHP (ihp-route-6)
+   * - logic
+     - 37,869 (5,011.7 um2)
+     - 24,090 (277,427.2 um2)
+   * - scan flops
+     - 3,461 (1,262.3 um2)
+     - 2,470 (156,862.1 um2)
+   * - clock gates
+     - 96 (27.1 um2)
+     - 75 (2,313.4 um2)
+   * - tie cells
+     - 1,161 (50.8 um2)
+     - 1,179 (8,556.7 um2)
+   * - port buffers
+     - 161 (11.9 um2)
+     - 159 (1,161.2 um2)
+   * - placement buffers
+     - 734 (62.0 um2)
+     - 2,137 (16,179.0 um2)
+   * - electrical repair
+     - 121 (39.5 um2)
+     - 533 (3,998.9 um2)
+   * - setup repair
+     - 38 (5.8 um2)
+     - 60 (471.7 um2)
+   * - hold buffers
+     - 630 (45.9 um2)
+     - 56 (914.5 um2)
+   * - clock buffers
+     - 481 (126.2 um2)
+     - 668 (28,732.8 um2)
+   * - clock balance buffers
+     - 336 (24.5 um2)
+     - 87 (789.3 um2)
+   * - clock dummy loads
+     - 258 (27.9 um2)
+     - 111 (613.3 um2)
+   * - clock gate drivers
+     - none
+     - 75 (1,769.0 um2)
+   * - antenna diodes
+     - none
+     - 9 (49.0 um2)
+   * - taps
+     - 675 (19.7 um2)
+     - none
+   * - endcaps
+     - 536 (15.6 um2)
+     - none
+   * - decaps
+     - 22,886 (3,224.3 um2)
+     - none
+   * - fillers
+     - 31,216 (684.6 um2)
+     - 38,039 (264,372.6 um2)
+
+Repair, placement and port buffers are named by the resizer; clock cells by the tree stage. Physical cells
+(taps, end caps, fillers and decaps) are counted apart and left out of the placed count.
 
 RTL freeze
 ~~~~~~~~~~
@@ -482,37 +571,43 @@ The RTL is frozen at commit 54697d8. The last changes had these reasons:
   CORDIC and lane-sum adders, which led to the error scale 2^(15-k), the LMS resolve stage, Han-Carlson trees
   where fanout bound and the carry-select saturation (Pipeline and Arithmetic structure).
 
-Later RTL changes need a reason from a report, a review or a failing test.
+Later RTL changes need a reason from a report, a review or a failing test. One has followed: the top's TAPS
+default became the define ``XPIC_TAPS``, so that each level sets its size from its design description (12 on
+ASAP7, 6 on IHP) by the size rule above. The logic at a given TAPS is unchanged.
 
 The outline is a 2:1 rectangle sized from the cell area after the synthesis buffers are removed, at 62%
-utilization of the core. At the frozen RTL the floorplan stage measured the following (runs asap7-route-4 and
-ihp-route-2; asap7-route-5 and ihp-route-3 continue those builds from the ECO stage), and this outline is the
-one for the locked limits:
+utilization of the core. Once frozen, die and core are fixed numbers in each kit's stage settings
+(``DIE_AREA``, ``CORE_AREA``), the floorplan stage uses them, and the floorplan check fails when the die or
+core differs or the utilization at the floorplan drifts more than one point from 62%. The frozen outlines:
 
 .. list-table::
    :header-rows: 1
 
    * - Kit
+     - Frozen from
      - Cell area at the floorplan
      - Core
      - Die
      - Final cell area
      - Final utilization
    * - ASAP7
+     - asap7-route-4 (TAPS = 12)
      - 6,598.0 um2
-     - 147.042 x 72.360 um
+     - 147.042 x 72.360 um at (0.972, 1.080)
      - 149.040 x 74.520 um
-     - 7,071.8 um2 (asap7-route-4)
-     - 66.8%
+     - 6,695.7 um2 (asap7-route-6)
+     - 63.3%
    * - IHP
-     - 914,138.3 um2
-     - 1,726.080 x 854.280 um
-     - 1,738.800 x 869.400 um
-     - 1,011,572 um2 (ihp-route-2)
-     - 68.6%
+     - ihp-place-10 (TAPS = 6)
+     - 473,781.6 um2
+     - 1,240.320 x 616.140 um at (11.520, 7.560)
+     - 1,262.520 x 631.260 um
+     - 499,838.2 um2 (ihp-route-6)
+     - 65.4%
 
-Utilization at the outline is 62.34% (ASAP7) and 61.99% (IHP) by the floorplan check. The clock tree, the
-repair buffers and the hold buffers add the rest up to the final figures.
+Utilization at the outline is 62.34% (ASAP7, asap7-route-6) and 62.00% (IHP, ihp-route-6) by the floorplan check.
+The clock tree and the repair buffers add the rest up to the final figures. The floorplan counts one tie cell
+for each tied pin, as the placer needs them; the stitch stage shares them afterwards.
 
 Pins are placed by interface. The west edge carries, from north to south, the main stream, the phase and the
 cross-polarized samples, and the east edge the main stream and then the decision and error. Each
@@ -529,7 +624,9 @@ Global placement runs at a target density of 0.70. The cells of the sample buffe
 name, are padded by one site on each side, which lowers the density of that hot spot. Setup is repaired at
 the placement estimate, the placement is legalized, and setup is repaired again at the legal positions. The
 flops are swapped to scan flops after synthesis and stitched into 8 chains after global placement, each
-chain a strip of the flops ordered from west to east.
+chain a strip of the flops ordered from west to east in a serpentine. On ASAP7 each chain takes the flops of
+one gated clock branch in a run. The wire RC of placement and global route is fitted to sign-off's extraction
+of a routed build at each corner (flow/KIT/rc.tcl, written by scripts/rc_fit.py).
 
 Interfaces
 ----------
@@ -554,10 +651,10 @@ apart, the unbuffered wire between them was estimated 0.17 ns slower than routed
 registers 0.27 ns early (ihp-route-1). After the tree, each gated branch whose mean register arrival is early
 by more than half a delay buffer gets delay buffers in front of its gate.
 
-One branch is balanced late on purpose (useful skew): on IHP the branch of ``sincos/final_*`` arrives 0.2 ns
-after the others, because the CORDIC's last two iterations into those registers bound setup at global route
-in the first run of the frozen RTL (-0.40 ns), while the rounding after them had 1.66 ns to spare. The skew
-limit of 0.5 ns counts it; ihp-route-2 read 0.33 ns at the slow corner by the project's clock script.
+No branch is balanced late on purpose. At TAPS = 12 the IHP branch of ``sincos/final_*`` was balanced 0.2 ns
+late for setup at global route (ihp-route-3); the TAPS = 6 build closes without it (ihp-route-6). Where a tree
+net has more loads than the kit's fanout limit (8 on IHP), which the tree builder leaves on short trunks, the
+tree stage splits its loads under new buffers before the branches are balanced.
 
 Scan is full scan with 8 chains, stitched by placement after global placement. The scan ports are declared in
 the RTL, with ``scan_out`` tied low until insertion. ``scan_en`` is not registered, and drives the scan enables
@@ -578,3 +675,34 @@ and the gate test pins directly. Shift runs at 100 MHz (ASAP7) and 50 MHz (IHP).
      - 10 ns
      - 20 ns
      - 1
+
+Verification
+~~~~~~~~~~~~
+
+The testbench drives stimulus and compares every output in every cycle with the expected outputs that the
+reference model writes (model/gen_cases.py). The cases of each size lie in a folder of their own,
+tests/cases/taps12 and tests/cases/taps6, which the bench picks by the same define ``XPIC_TAPS`` that sets the
+design's size. The expected-output file of a case begins with a header word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:72
+     - cycles
+   * - 71:48
+     - first cycle checked
+   * - 47:24
+     - output events
+   * - 23:20
+     - reserved
+   * - 19:12
+     - TAPS
+   * - 11:4
+     - flags
+   * - 3:0
+     - ``instance_id``
+
+The bench ends with BENCH FAIL when the header is missing or its TAPS differs from the design's. The function
+check regenerates the cases of both sizes and compares them with the committed ones.

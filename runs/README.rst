@@ -203,9 +203,100 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 1,011,699
      - 68.6%
+   * - ihp-place-9
+     - bc26677, TAPS = 6
+     - detailed placement
+     - -0.01
+     - -0.03
+     - +0.06
+     - not routed
+     - not routed
+     - 614,682 (floorplan)
+     - 62%
+   * - ihp-place-10
+     - cafd29a (working tree)
+     - detailed placement
+     - -0.02
+     - -0.17
+     - +0.05
+     - not routed
+     - not routed
+     - 468,170
+     - 61.3%
+   * - ihp-place-11
+     - cafd29a with a CORDIC fence (working tree)
+     - detailed placement
+     - -6.81
+     - -692.2
+     - +0.06
+     - not routed
+     - not routed
+     - 480,108
+     - 62.8%
+   * - ihp-place-12
+     - 9650256 at TAPS = 12
+     - detailed placement
+     - -0.01
+     - -0.12
+     - +0.05
+     - not routed
+     - not routed
+     - 703,316 (floorplan)
+     - 62%
+   * - asap7-place-3
+     - 9650256 at TAPS = 6
+     - detailed placement
+     - +0.0023
+     - 0
+     - -0.0023
+     - not routed
+     - not routed
+     - 4,439 (floorplan)
+     - 62%
+   * - ihp-route-4
+     - 9650256
+     - GDS and sign-off (fail: clock fanout)
+     - +0.068
+     - 0
+     - +0.0525
+     - 0
+     - 0
+     - 499,637
+     - 65.4%
+   * - asap7-route-6
+     - 12e99c7
+     - GDS and sign-off (fail: slew, setup)
+     - -0.0147
+     - -0.048
+     - +0.0063
+     - 0
+     - 0
+     - 6,696
+     - 63.3%
+   * - ihp-route-5
+     - 12e99c7
+     - GDS and sign-off (fail: netlist names, setup)
+     - -0.006
+     - -0.009
+     - +0.048
+     - 0
+     - 0
+     - 499,720
+     - 65.4%
+   * - ihp-route-6
+     - cbd7c12, ECO stage of 3a9c170
+     - GDS and sign-off (pass)
+     - +0.0267
+     - 0
+     - +0.0495
+     - 0
+     - 0
+     - 499,838
+     - 65.4%
 
 Runs marked 'working tree' were made from states that were never committed as such. The first three have no
-record. ihp-place-5 to 7 differ from their neighbours by one change each, given in the ihp-place-8 record. In
+record. ihp-place-9 to 12 and asap7-place-3 are at TAPS = 6 unless marked, with the floorplan's cell area
+where the outline was computed. ihp-place-5 to 7 differ from their neighbours by one change each, given in the ihp-place-8 record. In
 asap7-place-1 the east main pins missed their west partners, because the pin script looked names up by glob
 (``main_in_i[1]`` matched ``main_in_i[13]``), and the floorplan check failed on the offset. ihp-place-1 mapped
 with ABC's area script, which built the prefix adders as ripple chains. ihp-place-2 mapped with the speed

@@ -32,7 +32,7 @@ Fix
 
 The ECO stage now counts slew and capacitance violations at its extraction and runs ``repair_design`` there,
 repairs hold only where it fails, and, if a pin loses its access point, destroys every signal wire (the guides
-stay) and routes once more. asap7-route-7 continues this build from the ECO stage.
+stay) and routes once more. The next build continues this one from the ECO stage.
 
 Hold buffers and tie cells against asap7-route-5
 ------------------------------------------------

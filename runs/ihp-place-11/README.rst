@@ -20,5 +20,5 @@ to -6.81 ns (TNS -692 ns), on paths inside the CORDIC such as ``sincos/pipeline[
     tns max -692.20
 
 Decision: no fence. The CORDIC stays between its source and its readers, where the placer puts it, and its
-sine and cosine registers have the full 6 ns cycle to the derotator. The routed build (ihp-route-4) closed with
+sine and cosine registers have the full 6 ns cycle to the derotator. The routed build (ihp-route-6) closed with
 no useful skew on that branch.
