@@ -264,7 +264,7 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 499,637
      - 65.4%
    * - asap7-route-6
-     - 12e99c7
+     - 9650256
      - GDS and sign-off (fail: slew, setup)
      - -0.0147
      - -0.048
@@ -293,6 +293,16 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 499,838
      - 65.4%
+   * - asap7-route-7
+     - 3a9c170 (from the ECO stage of asap7-route-6)
+     - GDS and sign-off (fail: setup, pending)
+     - -0.0041
+     - -0.0064
+     - +0.0054
+     - 0
+     - 0
+     - 6,698
+     - 63.3%
 
 Runs marked 'working tree' were made from states that were never committed as such. The first three have no
 record. ihp-place-9 to 12 and asap7-place-3 are at TAPS = 6 unless marked, with the floorplan's cell area

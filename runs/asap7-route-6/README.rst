@@ -3,7 +3,7 @@ asap7-route-6
 
 ASAP7 at 1.0 GHz, TAPS = 12, rebuilt from synthesis on the frozen outline with the closure flow: the fitted wire
 RC, tie cells shared after global placement, each scan chain taking a gated branch's flops in one run, and the
-ECO stage timing clock slew at the typical corner. RTL of commit bc26677, stage scripts of commit 12e99c7
+ECO stage timing clock slew at the typical corner. RTL of commit bc26677, stage scripts of commit 9650256
 (the tree stage's clock-net split, which ASAP7 does not set, came later), 7 threads, ``make signoff
 KIT=asap7``. The run ended SIGNOFF FAIL::
 
