@@ -7,9 +7,36 @@ die places 2. Both macros are cell ``xpic``. Each has one clock, ``clk``, one sy
 8 scan chains. Every functional input is registered at the boundary and every output comes straight from a
 register, so the top sees only register-to-pin and pin-to-register paths.
 
-The ASAP7 figures below are from run asap7-route-5. The IHP figures are from run ihp-route-3, which was built at
-TAPS = 12. ``xpic_ihp`` is being rebuilt at TAPS = 6, and every IHP figure of outline, pin position, pitch,
-supply and timing will change with that build. The pin order, the layers and the conventions will not.
+The two levels differ in their number of taps, TAPS, which sets the number of lanes of six taps each. Both
+have the same ports, pin order and layers. The figures below come from the signed-off run of each level,
+asap7-route-5 for ``xpic_asap7`` and ihp-route-6 for ``xpic_ihp``, and each table names its run. The ASAP7 build
+of the closure flow (asap7-route-7, on the same outline and pins) is not signed off yet: it misses setup by
+4.1 ps on three port paths, and its views are not built, so the ASAP7 figures here will change with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - TAPS
+     - Lanes
+     - Die
+     - Placed cells
+     - Registers
+     - Run
+   * - ``xpic_asap7``
+     - 12
+     - 2
+     - 149.040 x 74.520 um
+     - 52,799
+     - 3,461
+     - asap7-route-5
+   * - ``xpic_ihp``
+     - 6
+     - 1
+     - 1,262.520 x 631.260 um
+     - 31,709
+     - 2,470
+     - ihp-route-6
 
 Views
 -----
@@ -64,13 +91,14 @@ The tables are generated from the LEF abstract by ``make pin_table KIT=... RUN_N
 ASAP7
 ~~~~~
 
+The ASAP7 tables are from the abstract of run asap7-route-5.
+
 .. include:: generated/pins_asap7.rst
 
 IHP
 ~~~
 
-The IHP table is from the abstract of the TAPS = 12 reference run ihp-route-3. Its positions will change with
-the TAPS = 6 outline.
+The IHP tables are from the abstract of run ihp-route-6.
 
 .. include:: generated/pins_ihp.rst
 
@@ -79,12 +107,15 @@ Supply
 
 The ASAP7 supply pins are the M6 straps, 13 for VDD and 14 for VSS, horizontal across the block at 5.4 um per
 net. The chip owns M7 and above, so its M7 straps drop onto them. The IHP supply pins are the TopMetal1 straps,
-vertical at 75.6 um per net, and TopMetal2 is left to the chip. The block's drop was computed with every pin
-shape held at the ideal supply, so the chip must feed every strap.
+16 for VDD and 17 for VSS, vertical across the block at 75.6 um per net, and TopMetal2 is left to the chip. The
+block's drop was computed with every pin shape held at the ideal supply, so the chip must feed every strap.
 
 The block's own static drop and its supply current at the typical corner, with the workload of the testbench
-(one symbol every 6 cycles at the full clock), are given below. The chip's grid takes the rest of the 3% budget
-of each rail, so the chip's own drop at the block's supply pins must stay under 3% less the block's share.
+(one symbol every 6 cycles at the full clock), are given below. Power and drop are from sign-off. The pin current
+is the power divided by the typical supply, 0.7 V on ASAP7 and 1.2 V on IHP, and is the current of each rail
+summed over its pins. Sign-off takes the switching activity from a simulation without cell delays, so the power
+leaves out glitches. The chip's grid takes the rest of the 3% budget of each rail, so the chip's own drop at the
+block's supply pins must stay under 3% less the block's share.
 
 .. list-table::
    :header-rows: 1
@@ -99,17 +130,17 @@ of each rail, so the chip's own drop at the block's supply pins must stay under 
    * - ``xpic_asap7``
      - 17.7 mW
      - 25.3 mA at 0.7 V
-     - 0.34% (2.39 mV)
      - 0.38% (2.63 mV)
+     - 0.34% (2.39 mV)
      - 1%
      - asap7-route-5
    * - ``xpic_ihp``
-     - 66.1 mW
-     - 55.1 mA at 1.2 V
+     - 34.6 mW
+     - 28.9 mA at 1.2 V
+     - 0.13% (1.52 mV)
      - 0.13% (1.55 mV)
-     - 0.12% (1.42 mV)
      - 1%
-     - ihp-route-3 (TAPS = 12)
+     - ihp-route-6
 
 Arrays
 ------
@@ -134,6 +165,7 @@ west pins and on the standard-cell rows.
      - Pitch
      - Gap
      - Array
+     - Run
    * - E-band modem (ASAP7)
      - 8 in a column
      - 1.2 um
@@ -141,13 +173,15 @@ west pins and on the standard-cell rows.
      - 77.76 um
      - 3.24 um
      - 149.04 x 618.84 um
+     - asap7-route-5
    * - licensed-band modem (IHP)
      - 2 stacked
      - 10.5 um
      - 3.78 um (Metal3 tracks 0.42 um, rows 3.78 um)
-     - 880.74 um (ihp-route-3)
-     - 11.34 um (ihp-route-3)
-     - 1,738.8 x 1,750.14 um (ihp-route-3)
+     - 642.60 um
+     - 11.34 um
+     - 1,262.52 x 1,273.86 um
+     - ihp-route-6
 
 The two IHP instances are stacked rather than placed side by side. Side by side, the inputs of the eastern
 instance would face the outputs of the western one, and its streams would have to cross the other instance,
@@ -171,29 +205,46 @@ Clock
 
 ``clk`` drives every register through the block's tree, which is balanced at the register clock pins through the
 clock gates. A top balances its own tree against the block's insertion delay, which each Liberty view states.
+The specification's limits at every corner are 350 ps of insertion and 80 ps of skew on ASAP7, and 2.7 ns and
+0.5 ns on IHP.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Insertion, slow corner
-     - Mean register arrival, slow corner
+     - Corner
+     - Insertion
+     - Mean register arrival
      - Skew at the registers
      - Run
    * - ``xpic_asap7``
+     - SS
      - 307.7 ps
      - 274.1 ps
      - 53.3 ps
      - asap7-route-5
    * - ``xpic_ihp``
-     - 2.31 ns
-     - 2.07 ns
-     - 0.32 ns
-     - ihp-route-3 (TAPS = 12)
+     - slow
+     - 1.80 ns
+     - 1.71 ns
+     - 0.17 ns
+     - ihp-route-6
+   * - ``xpic_ihp``
+     - typical
+     - 1.14 ns
+     - 1.08 ns
+     - 0.11 ns
+     - ihp-route-6
+   * - ``xpic_ihp``
+     - fast
+     - 0.78 ns
+     - 0.74 ns
+     - 0.09 ns
+     - ihp-route-6
 
-Insertion and mean are late arrivals at the register clock pins, by scripts/clock_tree.tcl with extracted
-parasitics. On IHP the registers of ``sincos/final_*`` are clocked 0.2 ns after the rest on purpose (useful
-skew). They have no port path.
+Insertion and mean are late arrivals at the register clock pins with the 5% late derate of the block's
+constraints, by scripts/clock_tree.tcl with extracted parasitics, and the skew is the spread of those late
+arrivals. No register is clocked early or late on purpose.
 
 Port timing
 -----------
@@ -223,14 +274,61 @@ between them.
      - 0
 
 The constraints find the reference at run time. They take the register clock pin whose arrival is nearest the
-mean at every corner and refer each delay to its arrival, late for ``-max`` and early for ``-min``. The
+mean at that corner and refer each delay to its arrival, late for ``-max`` and early for ``-min``. The
 sign-off installation supplies that helper, so the hand-off SDC resolves it into numbers at the ``clk`` pin: an
 input delay adds the reference register's arrival at that corner, and an output delay subtracts it. Each file
-names the reference register and its early and late arrival in a comment above the port delays. For example, at
-SS in mode ``func`` (asap7-route-5) the reference register's arrival is 228.942 ps early and 275.532 ps late, so
-the west inputs carry ``-max`` 675.532 ps and ``-min`` 228.942 ps, the samples ``-max`` 825.532 ps, and the
-outputs ``-max`` 174.468 ps and ``-min`` -228.942 ps. At the IHP slow corner (ihp-route-3, TAPS = 12) the
-arrival is 1.870 ns early and 2.067 ns late.
+names the reference register and its early and late arrival in a comment above the port delays. The table gives
+those arrivals and the resolved delays of mode ``func``, rounded to 1 fs on ASAP7 and 1 ps on IHP. The input
+``-min`` applies to every input, the samples included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Reference arrival, early and late
+     - Input ``-max``, west and south
+     - Input ``-max``, samples
+     - Input ``-min``
+     - Output ``-max``
+     - Output ``-min``
+     - Run
+   * - ``xpic_asap7``
+     - SS
+     - 228.942 ps, 275.532 ps
+     - 675.532 ps
+     - 825.532 ps
+     - 228.942 ps
+     - 174.468 ps
+     - -228.942 ps
+     - asap7-route-5
+   * - ``xpic_ihp``
+     - slow
+     - 1.548 ns, 1.711 ns
+     - 4.111 ns
+     - 5.011 ns
+     - 1.548 ns
+     - 0.989 ns
+     - -1.548 ns
+     - ihp-route-6
+   * - ``xpic_ihp``
+     - typical
+     - 0.980 ns, 1.084 ns
+     - 3.484 ns
+     - 4.384 ns
+     - 0.980 ns
+     - 1.616 ns
+     - -0.980 ns
+     - ihp-route-6
+   * - ``xpic_ihp``
+     - fast
+     - 0.667 ns, 0.737 ns
+     - 3.137 ns
+     - 4.037 ns
+     - 0.667 ns
+     - 1.963 ns
+     - -0.667 ns
+     - ihp-route-6
 
 The hand-off SDC also carries the clock with its uncertainty and propagation, on-chip variation with the 5%
 derates, case analysis of ``scan_en``, and the boundary drivers and loads of the block's constraints. With the
@@ -239,7 +337,7 @@ reads each file in a fresh OpenSTA session with only the netlist, the SPEF and t
 the correction given under Test) and compares the worst setup and hold slack of every port, and the worst slack
 of the block, with the block's own constraints on the final database. The check fails on a difference above 10
 ps (ASAP7) or 60 ps (IHP), on a port timed on one side only, or on a register that no clock reaches. On the
-databases of asap7-route-5 and ihp-route-3 every port matched within 0.002 ps in both modes at all three
+databases of asap7-route-5 and ihp-route-6 every port matched within 0.002 ps in both modes at all three
 corners.
 
 Timing views
@@ -255,7 +353,7 @@ block's derated values at that corner. The arcs count from the ``clk`` pin, so a
 its tree balanced against the stated insertion delay times the block's ports under the convention above. The
 views are written without a driving cell on the clock port, and the top applies its own derates (5% early and
 late) to the arcs. Every port arc and the insertion delay match the routed block within 1.8 ps on ASAP7
-(asap7-route-5) and 1.9 ps on IHP (ihp-route-3).
+(asap7-route-5) and 1.3 ps on IHP (ihp-route-6) at all three corners.
 
 Reset
 -----
@@ -272,8 +370,33 @@ Test
 ``scan_en`` high selects shift. It drives every scan enable and every clock gate's test enable directly, with
 no register. Shift runs at 100 MHz (ASAP7) and 50 MHz (IHP) through 8 chains from ``scan_in[i]`` to
 ``scan_out[i]``. ASAP7 scan flops have only an inverting output, so a chain inverts its data once for each flop.
-The chain lengths are in the scan listing of the build. The hand-off SDC of mode ``shift`` times the chains at
-the shift period with ``scan_en`` held high.
+Every register is a scan flop on a chain. The hand-off SDC of mode ``shift`` times the chains at the shift
+period with ``scan_en`` held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops per chain
+     - Scan flops
+     - Shift clock
+     - Run
+   * - ``xpic_asap7``
+     - 8
+     - 432 or 433
+     - 3,461
+     - 100 MHz
+     - asap7-route-5
+   * - ``xpic_ihp``
+     - 8
+     - 308 or 309
+     - 2,470
+     - 50 MHz
+     - ihp-route-6
+
+The floorplan check counts the chains and their flops on the final database, and a shift simulation of the final
+netlist sends a pattern through every chain.
 
 On ASAP7, OpenSTA loses the gated clocks when ``scan_en`` is held high by case analysis. The falling arc from
 ``CLK`` to ``GCLK`` of the kit's ICG cells carries the condition ``(ENA) + (!ENA * SE)``, and with it in place
@@ -281,3 +404,17 @@ the timer propagates no clock through the gates in that mode, so the registers b
 clock (3,461 registers of asap7-route-5 at SS). A top that times mode ``shift`` in OpenSTA must read the kit's
 sequential Liberty without that condition, as ``make views`` does for its own sessions. Mode ``func`` and the
 IHP kit are not affected.
+
+Known limits
+------------
+
+The block's own setup margin at sign-off is small, 36.5 ps on ASAP7 (asap7-route-5, -4.1 ps in the unsigned
+asap7-route-7) and 26.7 ps on IHP
+(ihp-route-6), both at the slow corner in mode ``func`` and both between registers inside the block. The ASAP7
+path is in a lane's MAC unit, and the IHP path carries the CORDIC's cosine across the die into the derotator. A
+top that times the block flat from the hand-off netlist and SPEF has only that margin for larger derates or
+uncertainty than the block's constraints.
+
+The ASAP7 views of mode ``shift`` need the corrected sequential Liberty described under Test. The block's power
+leaves out glitches, and its drop was computed with every supply pin held at the ideal supply, as described
+under Supply.
