@@ -184,11 +184,16 @@ CI_THREADS ?= 7
 CI_CPUS_ASAP7 ?= 0-6
 CI_CPUS_IHP ?= 7-13
 
+# the variables that a kit's files export; a make of the other kit must not inherit them (the ASAP7 synthesis
+# arguments, -noabc and no adder map, reached the IHP synthesis of a CI run and grew its cell area by 3.5%)
+KIT_EXPORTS := $(sort $(shell sed -n 's/^export \([A-Za-z_0-9]*\).*/\1/p' flow/asap7/*.mk flow/ihp/*.mk))
+KIT_MAKE = env $(addprefix -u ,$(KIT_EXPORTS)) $(MAKE)
+
 # the checks of every landing: function, then both kits placed side by side on their own cores
 ci: function
 	mkdir -p build
-	$(MAKE) KIT=asap7 THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_ASAP7) place check early > build/ci_asap7.log 2>&1 & asap7=$$!; \
-	$(MAKE) KIT=ihp THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_IHP) place check early > build/ci_ihp.log 2>&1 & ihp=$$!; \
+	$(KIT_MAKE) KIT=asap7 THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_ASAP7) place check early > build/ci_asap7.log 2>&1 & asap7=$$!; \
+	$(KIT_MAKE) KIT=ihp THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_IHP) place check early > build/ci_ihp.log 2>&1 & ihp=$$!; \
 	wait $$asap7; asap7_status=$$?; wait $$ihp; ihp_status=$$?; \
 	grep -hE "^(ok|FAIL) |CHECK|^(PASS|FAIL|ERROR) |SIGNOFF|worst slack|tns max|Design area" build/ci_asap7.log build/ci_ihp.log; \
 	echo "asap7 flow exit $$asap7_status, ihp flow exit $$ihp_status"; \
