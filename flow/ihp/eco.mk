@@ -6,3 +6,6 @@ export CAPACITANCE_SCALE_slow = 1.12
 export CAPACITANCE_SCALE_typical = 1
 export CAPACITANCE_SCALE_fast = 0.88
 export ECO_CLOCK_SLEW_NS = 0.14
+# setup slack (ns) at the flow's extraction below which the ECO stage repairs: the extraction read +0.027 ns
+# and sign-off +0.0267 ns on ihp-route-6, so none is added (a repair itself keeps SETUP_SLACK_MARGIN)
+export ECO_SETUP_MARGIN = 0

@@ -42,12 +42,16 @@ proc read_corner_parasitics {spef} {
 read_corner_parasitics $spef
 report_stage "6_2_eco extracted"
 
+# setup is repaired below ECO_SETUP_MARGIN at the flow's extraction, which read 4 to 6 ps above sign-off on
+# the worst ASAP7 paths of asap7-route-7 (+2.0 ps against -4.1 ps); hold only where it fails
+set eco_setup_margin [expr {max($::env(ECO_SETUP_MARGIN), $::env(SETUP_SLACK_MARGIN))}]
 set failing {}
 foreach corner [sta::scenes] {
-  foreach side {max min} {
-    if {[sta::worst_slack_scene $corner $side] < 0} {
-      lappend failing "$corner $side"
-    }
+  if {[sta::worst_slack_scene $corner max] < $::env(ECO_SETUP_MARGIN)} {
+    lappend failing "$corner max"
+  }
+  if {[sta::worst_slack_scene $corner min] < 0} {
+    lappend failing "$corner min"
   }
 }
 # slew and capacitance against the Liberty's and the SDC's limits
@@ -92,7 +96,7 @@ if {[dict size $slow_clock_drivers]} {
 }
 
 if {![llength $failing]} {
-  utl::info FLW 621 "no setup, hold, slew or capacitance violation and no clock slew over the limit at the extracted\
+  utl::info FLW 621 "no setup miss inside the margin, no hold, slew or capacitance violation and no clock slew over the limit at the extracted\
     parasitics, nothing to change"
   file copy -force $::env(BUILD_DIR)/6_1_fill.odb $::env(BUILD_DIR)/6_2_eco.odb
   exit
@@ -130,7 +134,7 @@ if {[catch {
   # limit at sign-off in asap7-route-6, where global route, whose fitted capacitance reads long nets low, saw
   # them within it
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap \
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning -verbose
   # hold is repaired only where it fails: 33 buffers for endpoints inside the stage margin left a scan input
   # without pin access in asap7-route-6 (DRT-1231)
