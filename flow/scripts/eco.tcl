@@ -47,7 +47,8 @@ report_stage "6_2_eco extracted"
 set eco_setup_margin [expr {max($::env(ECO_SETUP_MARGIN), $::env(SETUP_SLACK_MARGIN))}]
 set failing {}
 foreach corner [sta::scenes] {
-  if {[sta::worst_slack_scene $corner max] < $::env(ECO_SETUP_MARGIN)} {
+  # the margin is in the SDC's time unit (ps on ASAP7, ns on IHP), the slack in seconds
+  if {[sta::time_sta_ui [sta::worst_slack_scene $corner max]] < $::env(ECO_SETUP_MARGIN)} {
     lappend failing "$corner max"
   }
   if {[sta::worst_slack_scene $corner min] < 0} {
