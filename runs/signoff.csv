@@ -1,18 +1,18 @@
 name,figure,value
 xpic_asap7,bench_cycles_per_symbol,6
 xpic_asap7,bench_xpol_to_error_cycles,16
-xpic_asap7,cell_area_um2,7071.77
+xpic_asap7,cell_area_um2,6698.31
 xpic_asap7,core_area_um2,10640
 xpic_asap7,die_area_um2,11106.5
 xpic_asap7,excepted_endpoints,0
 xpic_asap7,exceptions,2
-xpic_asap7,hold_slack_ns,0.00508
+xpic_asap7,hold_slack_ns,0.005385
 xpic_asap7,period_ns,1
-xpic_asap7,power_mw,17.6933
-xpic_asap7,setup_slack_ns,0.036458
+xpic_asap7,power_mw,17.7176
+xpic_asap7,setup_slack_ns,0.003954
 xpic_asap7,synth_cells,49064
 xpic_asap7,timed_endpoints,14030
-xpic_asap7,wire_length_um,156801
+xpic_asap7,wire_length_um,167598
 xpic_ihp,bench_cycles_per_symbol,6
 xpic_ihp,bench_xpol_to_error_cycles,16
 xpic_ihp,cell_area_um2,499838
