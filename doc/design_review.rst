@@ -23,9 +23,8 @@ shown, the fix that the specification now carries, and the test or run that cove
        the IHP wrapper drives its registers through a clock buffer.
      - The clock tree stage (flow/scripts/cts.tcl) and scripts/clock_tree.tcl, which measures insertion and
        skew at the register clock pins at every corner (``make clock``). Routed, ASAP7 read 307.7 ps of
-       insertion and 53.3 ps of skew at SS (asap7-route-5), IHP 2.31 ns and 0.32 ns at the slow corner
-       (ihp-route-3, with 0.2 ns of useful skew on one branch), within 350 ps / 80 ps and 2.7 ns / 0.5 ns at
-       every corner. Each IHP gate is placed beside its branch buffer before the tree is built (ihp-route-1
+       insertion and 44.3 ps of skew at SS (asap7-route-9), IHP 1.80 ns and 0.17 ns at the slow corner
+       (ihp-route-9, no useful skew), within 350 ps / 80 ps and 2.7 ns / 0.5 ns at every corner. Each IHP gate is placed beside its branch buffer before the tree is built (ihp-route-1
        left one 500 um apart, and its registers 0.27 ns early).
    * - DR-2
      - medium
@@ -59,8 +58,8 @@ shown, the fix that the specification now carries, and the test or run that cove
      - A registered ``scan_en`` either puts a scan flop on the enable or delays shift by one edge.
      - ``clk``, ``scan_en`` and ``scan_in`` are not registered. ``scan_en`` is timed in ``shift`` mode.
      - scripts/scan_shift.sh (``make scan_shift``) shifts a random stream through every chain of a netlist
-       written from the database. It passes on the final netlists of both kits (asap7-route-5 and
-       ihp-route-3).
+       written from the database. It passes on the final netlists of both kits (asap7-route-9 and
+       ihp-route-9).
    * - DR-7
      - low
      - Samples 7 cycles apart are legal under "at most one every 3" and give a latency of 20 cycles. The effect
@@ -73,7 +72,7 @@ shown, the fix that the specification now carries, and the test or run that cove
      - The block took the whole 3% static drop, which leaves nothing for the chip grid.
      - The block's grid is designed for at most 1% of its own drop. The integration notes give the measured
        drop and pin current.
-     - Sign-off's static drop: ASAP7 0.38% (asap7-route-5), IHP 0.13% (ihp-route-3), both within the 1% of
+     - Sign-off's static drop: ASAP7 0.45% (asap7-route-9), IHP 0.13% (ihp-route-9), both within the 1% of
        the block's own grid. The integration notes start with the drop and the pin current of each level.
    * - R2-1
      - medium
@@ -121,7 +120,7 @@ shown, the fix that the specification now carries, and the test or run that cove
      - IHP at TAPS = 12 placed 74,801 cells, 2.6 times the planned 29,000.
      - ``xpic_ihp`` is built at TAPS = 6 with one lane. The specification corrects the planned count to the
        measured one and gives its cause.
-     - IHP synthesis and placement at TAPS = 6: 31,271 cells synthesized, 31,709 placed (ihp-route-6).
+     - IHP synthesis and placement at TAPS = 6: 31,271 cells synthesized, 31,709 placed (ihp-route-6, repeated by ihp-route-8 and ihp-route-9).
    * - R3-2
      - medium
      - About 23,000 cells added by the IHP flow were not accounted for. 15,698 of them were tie cells, one for
@@ -129,8 +128,8 @@ shown, the fix that the specification now carries, and the test or run that cove
      - Constants at module ports are folded in IHP synthesis, tie cells are shared after placement, and the
        ASAP7 chains take each gated branch's flops in one run.
      - The cell class table of each final database (``make cell_classes``) in the specification: IHP 1,179
-       tie cells and 56 hold buffers (ihp-route-6), ASAP7 1,161 tie cells and 630 hold buffers at global route
-       (asap7-route-6).
+       tie cells and 56 hold buffers (ihp-route-9), ASAP7 1,161 tie cells and 630 hold buffers at global route
+       (asap7-route-9).
    * - R3-3
      - medium
      - The floorplan stage computed the outline from the cell area on every run, so any netlist change moved
@@ -144,9 +143,9 @@ shown, the fix that the specification now carries, and the test or run that cove
        read -0.127 ns, so closure depended on the ECO stage.
      - The wire RC of placement and global route is fitted per corner to sign-off's extraction of a routed
        database (scripts/rc_fit.py), and the ECO stage reads its extraction scaled as sign-off scales it.
-     - The correlation table of each level in runs/ (ihp-route-6, asap7-route-6). Global route lies within 70 ps
-       (IHP, 1.2% of the period) and 17 ps (ASAP7, 1.7%)
-       of sign-off.
+     - The correlation table of each level in runs/ (ihp-route-6, asap7-route-9). Global route lies within 70 ps
+       (IHP, 1.2% of the period) and 1 ps (ASAP7, 0.1%) of sign-off. The ASAP7 flow's extraction reads 4 to 6 ps
+       above sign-off on its worst paths, so the ASAP7 ECO stage repairs setup to 10 ps above zero.
    * - R3-5
      - low
      - The layout pictures showed routing only, so the placement of the units could not be read from them.
@@ -157,14 +156,15 @@ shown, the fix that the specification now carries, and the test or run that cove
      - medium
      - The IHP placement depended on the thread count, while the Makefile's default was not the recorded one.
      - The Makefile's default is 7 threads, the count of every recorded run.
-     - The release run from a clean checkout repeats the recorded figures (``make signoff`` and sign-off's
-       record check).
+     - Clean checkouts at 7 threads repeated the recorded figures: asap7-route-9 repeated asap7-route-6 up to
+       its ECO stage, and ihp-route-8 repeated all figures of ihp-route-6 (runs/signoff.csv unchanged). The
+       release run of both levels from one clean checkout waits for the locked IHP outline.
    * - R3-7
      - low
      - The ECO stage judged clock slew at the slow corner as a stand-in for sign-off's typical-corner limit.
      - The ECO stage times the typical corner in a session of its own (flow/scripts/clock_slew.tcl) against
        10 ps (IHP) and 5 ps (ASAP7) inside sign-off's limits.
-     - The ECO stage's clock slew report of each routed run (ihp-route-6, asap7-route-6).
+     - The ECO stage's clock slew report of each routed run (ihp-route-9, asap7-route-9).
    * - R3-8
      - high
      - The hand-off SDC was a copy of the block's constraints, which source a file of the sign-off installation

@@ -9,9 +9,7 @@ register, so the top sees only register-to-pin and pin-to-register paths.
 
 The two levels differ in their number of taps, TAPS, which sets the number of lanes of six taps each. Both
 have the same ports, pin order and layers. The figures below come from the signed-off run of each level,
-asap7-route-5 for ``xpic_asap7`` and ihp-route-6 for ``xpic_ihp``, and each table names its run. The ASAP7 build
-of the closure flow (asap7-route-7, on the same outline and pins) is not signed off yet: it misses setup by
-4.1 ps on three port paths, and its views are not built, so the ASAP7 figures here will change with it.
+asap7-route-9 for ``xpic_asap7`` and ihp-route-9 for ``xpic_ihp``, and each table names its run.
 
 .. list-table::
    :header-rows: 1
@@ -27,16 +25,16 @@ of the closure flow (asap7-route-7, on the same outline and pins) is not signed 
      - 12
      - 2
      - 149.040 x 74.520 um
-     - 52,799
+     - 45,353
      - 3,461
-     - asap7-route-5
+     - asap7-route-9
    * - ``xpic_ihp``
      - 6
      - 1
      - 1,262.520 x 631.260 um
      - 31,709
      - 2,470
-     - ihp-route-6
+     - ihp-route-9
 
 Views
 -----
@@ -91,14 +89,14 @@ The tables are generated from the LEF abstract by ``make pin_table KIT=... RUN_N
 ASAP7
 ~~~~~
 
-The ASAP7 tables are from the abstract of run asap7-route-5.
+The ASAP7 tables are from the abstract of run asap7-route-9.
 
 .. include:: generated/pins_asap7.rst
 
 IHP
 ~~~
 
-The IHP tables are from the abstract of run ihp-route-6.
+The IHP tables are from the abstract of run ihp-route-6 (ihp-route-9 repeats its layout).
 
 .. include:: generated/pins_ihp.rst
 
@@ -130,17 +128,17 @@ block's supply pins must stay under 3% less the block's share.
    * - ``xpic_asap7``
      - 17.7 mW
      - 25.3 mA at 0.7 V
-     - 0.38% (2.63 mV)
-     - 0.34% (2.39 mV)
+     - 0.45% (3.15 mV)
+     - 0.40% (2.82 mV)
      - 1%
-     - asap7-route-5
+     - asap7-route-9
    * - ``xpic_ihp``
      - 34.6 mW
      - 28.9 mA at 1.2 V
      - 0.13% (1.52 mV)
      - 0.13% (1.55 mV)
      - 1%
-     - ihp-route-6
+     - ihp-route-9
 
 Arrays
 ------
@@ -173,7 +171,7 @@ west pins and on the standard-cell rows.
      - 77.76 um
      - 3.24 um
      - 149.04 x 618.84 um
-     - asap7-route-5
+     - asap7-route-9
    * - licensed-band modem (IHP)
      - 2 stacked
      - 10.5 um
@@ -181,7 +179,7 @@ west pins and on the standard-cell rows.
      - 642.60 um
      - 11.34 um
      - 1,262.52 x 1,273.86 um
-     - ihp-route-6
+     - ihp-route-9
 
 The two IHP instances are stacked rather than placed side by side. Side by side, the inputs of the eastern
 instance would face the outputs of the western one, and its streams would have to cross the other instance,
@@ -220,27 +218,27 @@ The specification's limits at every corner are 350 ps of insertion and 80 ps of 
    * - ``xpic_asap7``
      - SS
      - 307.7 ps
-     - 274.1 ps
-     - 53.3 ps
-     - asap7-route-5
+     - 280.3 ps
+     - 44.3 ps
+     - asap7-route-9
    * - ``xpic_ihp``
      - slow
      - 1.80 ns
      - 1.71 ns
      - 0.17 ns
-     - ihp-route-6
+     - ihp-route-9
    * - ``xpic_ihp``
      - typical
      - 1.14 ns
      - 1.08 ns
      - 0.11 ns
-     - ihp-route-6
+     - ihp-route-9
    * - ``xpic_ihp``
      - fast
      - 0.78 ns
      - 0.74 ns
      - 0.09 ns
-     - ihp-route-6
+     - ihp-route-9
 
 Insertion and mean are late arrivals at the register clock pins with the 5% late derate of the block's
 constraints, by scripts/clock_tree.tcl with extracted parasitics, and the skew is the spread of those late
@@ -295,13 +293,13 @@ those arrivals and the resolved delays of mode ``func``, rounded to 1 fs on ASAP
      - Run
    * - ``xpic_asap7``
      - SS
-     - 228.942 ps, 275.532 ps
-     - 675.532 ps
-     - 825.532 ps
-     - 228.942 ps
-     - 174.468 ps
-     - -228.942 ps
-     - asap7-route-5
+     - 235.780 ps, 280.216 ps
+     - 680.216 ps
+     - 830.216 ps
+     - 235.780 ps
+     - 169.784 ps
+     - -235.780 ps
+     - asap7-route-9
    * - ``xpic_ihp``
      - slow
      - 1.548 ns, 1.711 ns
@@ -310,7 +308,7 @@ those arrivals and the resolved delays of mode ``func``, rounded to 1 fs on ASAP
      - 1.548 ns
      - 0.989 ns
      - -1.548 ns
-     - ihp-route-6
+     - ihp-route-9
    * - ``xpic_ihp``
      - typical
      - 0.980 ns, 1.084 ns
@@ -319,7 +317,7 @@ those arrivals and the resolved delays of mode ``func``, rounded to 1 fs on ASAP
      - 0.980 ns
      - 1.616 ns
      - -0.980 ns
-     - ihp-route-6
+     - ihp-route-9
    * - ``xpic_ihp``
      - fast
      - 0.667 ns, 0.737 ns
@@ -328,7 +326,7 @@ those arrivals and the resolved delays of mode ``func``, rounded to 1 fs on ASAP
      - 0.667 ns
      - 1.963 ns
      - -0.667 ns
-     - ihp-route-6
+     - ihp-route-9
 
 The hand-off SDC also carries the clock with its uncertainty and propagation, on-chip variation with the 5%
 derates, case analysis of ``scan_en``, and the boundary drivers and loads of the block's constraints. With the
@@ -337,7 +335,7 @@ reads each file in a fresh OpenSTA session with only the netlist, the SPEF and t
 the correction given under Test) and compares the worst setup and hold slack of every port, and the worst slack
 of the block, with the block's own constraints on the final database. The check fails on a difference above 10
 ps (ASAP7) or 60 ps (IHP), on a port timed on one side only, or on a register that no clock reaches. On the
-databases of asap7-route-5 and ihp-route-6 every port matched within 0.002 ps in both modes at all three
+databases of asap7-route-9 and ihp-route-9 every port matched within 0.002 ps in both modes at all three
 corners.
 
 Timing views
@@ -352,8 +350,9 @@ one table cannot carry both. The setup and hold constraints and the insertion de
 block's derated values at that corner. The arcs count from the ``clk`` pin, so a top that reads the views with
 its tree balanced against the stated insertion delay times the block's ports under the convention above. The
 views are written without a driving cell on the clock port, and the top applies its own derates (5% early and
-late) to the arcs. Every port arc and the insertion delay match the routed block within 1.8 ps on ASAP7
-(asap7-route-5) and 1.3 ps on IHP (ihp-route-6) at all three corners.
+late) to the arcs. Every port arc and the insertion delay match the routed block within 6.5 ps on ASAP7
+(asap7-route-9, on ``scan_out[3]``, against a tolerance of 10 ps) and 1.3 ps on IHP (ihp-route-9) at all three
+corners.
 
 Reset
 -----
@@ -387,13 +386,13 @@ period with ``scan_en`` held high.
      - 432 or 433
      - 3,461
      - 100 MHz
-     - asap7-route-5
+     - asap7-route-9
    * - ``xpic_ihp``
      - 8
      - 308 or 309
      - 2,470
      - 50 MHz
-     - ihp-route-6
+     - ihp-route-9
 
 The floorplan check counts the chains and their flops on the final database, and a shift simulation of the final
 netlist sends a pattern through every chain.
@@ -401,17 +400,18 @@ netlist sends a pattern through every chain.
 On ASAP7, OpenSTA loses the gated clocks when ``scan_en`` is held high by case analysis. The falling arc from
 ``CLK`` to ``GCLK`` of the kit's ICG cells carries the condition ``(ENA) + (!ENA * SE)``, and with it in place
 the timer propagates no clock through the gates in that mode, so the registers behind them are left without a
-clock (3,461 registers of asap7-route-5 at SS). A top that times mode ``shift`` in OpenSTA must read the kit's
+clock (3,461 registers of asap7-route-9 at SS). A top that times mode ``shift`` in OpenSTA must read the kit's
 sequential Liberty without that condition, as ``make views`` does for its own sessions. Mode ``func`` and the
 IHP kit are not affected.
 
 Known limits
 ------------
 
-The block's own setup margin at sign-off is small, 36.5 ps on ASAP7 (asap7-route-5, -4.1 ps in the unsigned
-asap7-route-7) and 26.7 ps on IHP
-(ihp-route-6), both at the slow corner in mode ``func`` and both between registers inside the block. The ASAP7
-path is in a lane's MAC unit, and the IHP path carries the CORDIC's cosine across the die into the derotator. A
+The block's own setup margin at sign-off is small, 3.95 ps on ASAP7 (asap7-route-9) and 26.7 ps on IHP
+(ihp-route-9), both at the slow corner in mode ``func``. The ASAP7 path runs from the ``instance_id`` strap,
+with its 400 ps input budget, through the configuration address compare into the enables of tap-bank clock
+gates; a top that ties ``instance_id`` to constants, as the strap is meant, has no timing on it at all. The IHP
+path is between registers and carries the CORDIC's cosine across the die into the derotator. A
 top that times the block flat from the hand-off netlist and SPEF has only that margin for larger derates or
 uncertainty than the block's constraints.
 

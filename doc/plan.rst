@@ -464,7 +464,7 @@ tap count comes from a placement of that size with the same flow and a computed 
    * - ASAP7
      - 45,000
      - 29,036 placed in asap7-place-3 (32,377 synthesized)
-     - 45,346 placed in asap7-route-6 (49,064 synthesized)
+     - 45,353 placed in asap7-route-9 (49,064 synthesized)
      - 12
    * - IHP
      - 29,000
@@ -490,8 +490,8 @@ pins. IHP has 4,880 tied pins and 1,179 tie cells, ASAP7 6,928 and 1,161, where 
 
 On ASAP7 the scan chains also take the flops of each gated clock branch in one run. Neighbours on different
 branches see the skew between the branches, which ASAP7's short clock-to-output at the fast corner turns into
-hold repair: asap7-route-5 had 2,357 hold buffers, 2,088 of them on scan inputs, and asap7-route-6 had 630,
-283 of them on scan inputs. IHP's
+hold repair: asap7-route-5 had 2,357 hold buffers, 2,088 of them on scan inputs, and asap7-route-6 and
+asap7-route-9 had 630, 283 of them on scan inputs. IHP's
 clock-to-output covers that skew, so its chains follow the placement alone.
 
 The placed cells of each final database by class (``make cell_classes``):
@@ -500,8 +500,8 @@ The placed cells of each final database by class (``make cell_classes``):
    :header-rows: 1
 
    * - Class
-     - ASAP7 (asap7-route-6)
-     - IHP (ihp-route-6)
+     - ASAP7 (asap7-route-9)
+     - IHP (ihp-route-9)
    * - logic
      - 37,869 (5,011.7 um2)
      - 24,090 (277,427.2 um2)
@@ -521,7 +521,7 @@ The placed cells of each final database by class (``make cell_classes``):
      - 734 (62.0 um2)
      - 2,137 (16,179.0 um2)
    * - electrical repair
-     - 121 (39.5 um2)
+     - 128 (42.1 um2)
      - 533 (3,998.9 um2)
    * - setup repair
      - 38 (5.8 um2)
@@ -551,10 +551,10 @@ The placed cells of each final database by class (``make cell_classes``):
      - 536 (15.6 um2)
      - none
    * - decaps
-     - 22,886 (3,224.3 um2)
+     - 22,876 (3,221.7 um2)
      - none
    * - fillers
-     - 31,216 (684.6 um2)
+     - 31,217 (684.7 um2)
      - 38,039 (264,372.6 um2)
 
 Repair, placement and port buffers are named by the resizer; clock cells by the tree stage. Physical cells
@@ -595,17 +595,17 @@ core differs or the utilization at the floorplan drifts more than one point from
      - 6,598.0 um2
      - 147.042 x 72.360 um at (0.972, 1.080)
      - 149.040 x 74.520 um
-     - 6,695.7 um2 (asap7-route-6)
+     - 6,698.3 um2 (asap7-route-9)
      - 63.3%
    * - IHP
      - ihp-place-10 (TAPS = 6)
      - 473,781.6 um2
      - 1,240.320 x 616.140 um at (11.520, 7.560)
      - 1,262.520 x 631.260 um
-     - 499,838.2 um2 (ihp-route-6)
+     - 499,838.2 um2 (ihp-route-6 and ihp-route-9)
      - 65.4%
 
-Utilization at the outline is 62.34% (ASAP7, asap7-route-6) and 62.00% (IHP, ihp-route-6) by the floorplan check.
+Utilization at the outline is 62.34% (ASAP7, asap7-route-9) and 62.00% (IHP, ihp-route-9) by the floorplan check.
 The clock tree and the repair buffers add the rest up to the final figures. The floorplan counts one tie cell
 for each tied pin, as the placer needs them; the stitch stage shares them afterwards.
 

@@ -303,6 +303,61 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 6,698
      - 63.3%
+   * - ihp-route-7
+     - 4674dfe (from the ECO stage of ihp-route-6)
+     - GDS and sign-off (pass)
+     - +0.0267
+     - 0
+     - +0.0495
+     - 0
+     - 0
+     - 499,838
+     - 65.4%
+   * - asap7-route-8
+     - 4674dfe (from the ECO stage of asap7-route-6)
+     - ECO stage (stopped: script edited while it ran)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not streamed
+     - n/a
+     - n/a
+   * - asap7-route-9
+     - 8bbf65a, clean checkout, from synthesis
+     - GDS and sign-off (pass)
+     - +0.00395
+     - 0
+     - +0.0054
+     - 0
+     - 0
+     - 6,698
+     - 63.3%
+   * - ihp-route-8
+     - 8bbf65a, clean checkout, from synthesis
+     - GDS and sign-off (pass)
+     - +0.0267
+     - 0
+     - +0.0495
+     - 0
+     - 0
+     - 499,838
+     - 65.4%
+   * - ihp-route-9
+     - 8bbf65a (from the ECO stage of ihp-route-6)
+     - GDS and sign-off (pass)
+     - +0.0267
+     - 0
+     - +0.0495
+     - 0
+     - 0
+     - 499,838
+     - 65.4%
+
+The signed-off runs are asap7-route-9 and ihp-route-9, both with the stage scripts of commit 8bbf65a. Two
+clean checkouts of that commit at 7 threads repeated the recorded builds: asap7-route-9 equals asap7-route-6 in
+every stage figure up to the ECO stage, and ihp-route-8 equals ihp-route-6 in every sign-off figure. The
+record of ihp-route-7 to 9 is in the folder ihp-route-9.
 
 Runs marked 'working tree' were made from states that were never committed as such. The first three have no
 record. ihp-place-9 to 12 and asap7-place-3 are at TAPS = 6 unless marked, with the floorplan's cell area

@@ -18,8 +18,8 @@ What it showed
 
 The repair is the one that asap7-route-9 repeats. At the stage's extraction setup read -10.3 ps, and there were
 82 slew or capacitance violations summed over the corners. ``repair_design`` inserted 7 buffers; setup repair
-with the 10 ps margin resized 8 cells (7 of them to a faster threshold voltage) and reached -2.6 ps against
-that margin, i.e. +7.4 ps, at its global-route estimate. Rebuffering the AND5 in ``control`` that feeds the
+with the 10 ps margin resized 8 cells (7 of them to a faster threshold voltage) and left -2.6 ps at the
+extracted parasitics, short of the margin. Rebuffering the AND5 in ``control`` that feeds the
 tap-bank clock gate enables failed (RSZ-0075). No hold buffer was needed. The router stopped on a pin without
 access point (DRT-1231, ``lanes[1].mac_unit/operand_sample_i[5]`` scan input) and routed every signal net
 again, ending with 368 violations after 64 iterations, as in asap7-route-7. The stage's extraction then read
