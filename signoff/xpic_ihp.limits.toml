@@ -52,3 +52,9 @@ max = 6
 [[goal]]
 figure = "bench_xpol_to_error_cycles"
 max = 19
+
+# outline frozen at TAPS = 6: 1262.520 x 631.260 um, 2:1, 62% of the core at the floorplan's cell area
+[[goal]]
+figure = "die_area_um2"
+min = 796978.0
+max = 796979.0
