@@ -8,8 +8,9 @@ die places 2. Both macros are cell ``xpic``. Each has one clock, ``clk``, one sy
 register, so the top sees only register-to-pin and pin-to-register paths.
 
 The two levels differ in their number of taps, TAPS, which sets the number of lanes of six taps each. Both
-have the same ports, pin order and layers. The figures below come from the signed-off run of each level,
-asap7-route-9 for ``xpic_asap7`` and ihp-route-9 for ``xpic_ihp``, and each table names its run.
+have the same ports, pin order and layers. The figures below come from release 1.0 (run release-1.0, commit 71827d7),
+whose builds of both levels repeat the earlier signed-off runs asap7-route-9 and ihp-route-9 figure for figure,
+and each table names its run.
 
 .. list-table::
    :header-rows: 1
@@ -27,14 +28,14 @@ asap7-route-9 for ``xpic_asap7`` and ihp-route-9 for ``xpic_ihp``, and each tabl
      - 149.040 x 74.520 um
      - 45,353
      - 3,461
-     - asap7-route-9
+     - release-1.0
    * - ``xpic_ihp``
      - 6
      - 1
      - 1,262.520 x 631.260 um
      - 31,709
      - 2,470
-     - ihp-route-9
+     - release-1.0
 
 Views
 -----
@@ -89,14 +90,14 @@ The tables are generated from the LEF abstract by ``make pin_table KIT=... RUN_N
 ASAP7
 ~~~~~
 
-The ASAP7 tables are from the abstract of run asap7-route-9.
+The ASAP7 tables are from the abstract of run release-1.0.
 
 .. include:: generated/pins_asap7.rst
 
 IHP
 ~~~
 
-The IHP tables are from the abstract of run ihp-route-6 (ihp-route-9 repeats its layout).
+The IHP tables are from the abstract of run release-1.0.
 
 .. include:: generated/pins_ihp.rst
 
@@ -131,14 +132,14 @@ block's supply pins must stay under 3% less the block's share.
      - 0.45% (3.15 mV)
      - 0.40% (2.82 mV)
      - 1%
-     - asap7-route-9
+     - release-1.0
    * - ``xpic_ihp``
      - 34.6 mW
      - 28.9 mA at 1.2 V
      - 0.13% (1.52 mV)
      - 0.13% (1.55 mV)
      - 1%
-     - ihp-route-9
+     - release-1.0
 
 Arrays
 ------
@@ -171,7 +172,7 @@ west pins and on the standard-cell rows.
      - 77.76 um
      - 3.24 um
      - 149.04 x 618.84 um
-     - asap7-route-9
+     - release-1.0
    * - licensed-band modem (IHP)
      - 2 stacked
      - 10.5 um
@@ -179,7 +180,7 @@ west pins and on the standard-cell rows.
      - 642.60 um
      - 11.34 um
      - 1,262.52 x 1,273.86 um
-     - ihp-route-9
+     - release-1.0
 
 The two IHP instances are stacked rather than placed side by side. Side by side, the inputs of the eastern
 instance would face the outputs of the western one, and its streams would have to cross the other instance,
@@ -220,25 +221,25 @@ The specification's limits at every corner are 350 ps of insertion and 80 ps of 
      - 307.7 ps
      - 280.3 ps
      - 44.3 ps
-     - asap7-route-9
+     - release-1.0
    * - ``xpic_ihp``
      - slow
      - 1.80 ns
      - 1.71 ns
      - 0.17 ns
-     - ihp-route-9
+     - release-1.0
    * - ``xpic_ihp``
      - typical
      - 1.14 ns
      - 1.08 ns
      - 0.11 ns
-     - ihp-route-9
+     - release-1.0
    * - ``xpic_ihp``
      - fast
      - 0.78 ns
      - 0.74 ns
      - 0.09 ns
-     - ihp-route-9
+     - release-1.0
 
 Insertion and mean are late arrivals at the register clock pins with the 5% late derate of the block's
 constraints, by scripts/clock_tree.tcl with extracted parasitics, and the skew is the spread of those late
@@ -299,7 +300,7 @@ those arrivals and the resolved delays of mode ``func``, rounded to 1 fs on ASAP
      - 235.780 ps
      - 169.784 ps
      - -235.780 ps
-     - asap7-route-9
+     - release-1.0
    * - ``xpic_ihp``
      - slow
      - 1.548 ns, 1.711 ns
@@ -308,7 +309,7 @@ those arrivals and the resolved delays of mode ``func``, rounded to 1 fs on ASAP
      - 1.548 ns
      - 0.989 ns
      - -1.548 ns
-     - ihp-route-9
+     - release-1.0
    * - ``xpic_ihp``
      - typical
      - 0.980 ns, 1.084 ns
@@ -317,7 +318,7 @@ those arrivals and the resolved delays of mode ``func``, rounded to 1 fs on ASAP
      - 0.980 ns
      - 1.616 ns
      - -0.980 ns
-     - ihp-route-9
+     - release-1.0
    * - ``xpic_ihp``
      - fast
      - 0.667 ns, 0.737 ns
@@ -326,7 +327,7 @@ those arrivals and the resolved delays of mode ``func``, rounded to 1 fs on ASAP
      - 0.667 ns
      - 1.963 ns
      - -0.667 ns
-     - ihp-route-9
+     - release-1.0
 
 The hand-off SDC also carries the clock with its uncertainty and propagation, on-chip variation with the 5%
 derates, case analysis of ``scan_en``, and the boundary drivers and loads of the block's constraints. With the
@@ -335,7 +336,7 @@ reads each file in a fresh OpenSTA session with only the netlist, the SPEF and t
 the correction given under Test) and compares the worst setup and hold slack of every port, and the worst slack
 of the block, with the block's own constraints on the final database. The check fails on a difference above 10
 ps (ASAP7) or 60 ps (IHP), on a port timed on one side only, or on a register that no clock reaches. On the
-databases of asap7-route-9 and ihp-route-9 every port matched within 0.002 ps in both modes at all three
+databases of both levels in release-1.0 every port matched within 0.002 ps in both modes at all three
 corners.
 
 Timing views
@@ -351,7 +352,7 @@ block's derated values at that corner. The arcs count from the ``clk`` pin, so a
 its tree balanced against the stated insertion delay times the block's ports under the convention above. The
 views are written without a driving cell on the clock port, and the top applies its own derates (5% early and
 late) to the arcs. Every port arc and the insertion delay match the routed block within 6.5 ps on ASAP7
-(asap7-route-9, on ``scan_out[3]``, against a tolerance of 10 ps) and 1.3 ps on IHP (ihp-route-9) at all three
+(release-1.0, on ``scan_out[3]``, against a tolerance of 10 ps) and 1.3 ps on IHP (release-1.0) at all three
 corners.
 
 Reset
@@ -386,13 +387,13 @@ period with ``scan_en`` held high.
      - 432 or 433
      - 3,461
      - 100 MHz
-     - asap7-route-9
+     - release-1.0
    * - ``xpic_ihp``
      - 8
      - 308 or 309
      - 2,470
      - 50 MHz
-     - ihp-route-9
+     - release-1.0
 
 The floorplan check counts the chains and their flops on the final database, and a shift simulation of the final
 netlist sends a pattern through every chain.
@@ -400,15 +401,15 @@ netlist sends a pattern through every chain.
 On ASAP7, OpenSTA loses the gated clocks when ``scan_en`` is held high by case analysis. The falling arc from
 ``CLK`` to ``GCLK`` of the kit's ICG cells carries the condition ``(ENA) + (!ENA * SE)``, and with it in place
 the timer propagates no clock through the gates in that mode, so the registers behind them are left without a
-clock (3,461 registers of asap7-route-9 at SS). A top that times mode ``shift`` in OpenSTA must read the kit's
+clock (3,461 registers of release-1.0 at SS). A top that times mode ``shift`` in OpenSTA must read the kit's
 sequential Liberty without that condition, as ``make views`` does for its own sessions. Mode ``func`` and the
 IHP kit are not affected.
 
 Known limits
 ------------
 
-The block's own setup margin at sign-off is small, 3.95 ps on ASAP7 (asap7-route-9) and 26.7 ps on IHP
-(ihp-route-9), both at the slow corner in mode ``func``. The ASAP7 path runs from the ``instance_id`` strap,
+The block's own setup margin at sign-off is small, 3.95 ps on ASAP7 (release-1.0) and 26.7 ps on IHP
+(release-1.0), both at the slow corner in mode ``func``. The ASAP7 path runs from the ``instance_id`` strap,
 with its 400 ps input budget, through the configuration address compare into the enables of tap-bank clock
 gates; a top that ties ``instance_id`` to constants, as the strap is meant, has no timing on it at all. The IHP
 path is between registers and carries the CORDIC's cosine across the die into the derotator. A

@@ -353,8 +353,30 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 499,838
      - 65.4%
+   * - release-1.0 (``xpic_asap7``)
+     - 71827d7, clean clone, from synthesis
+     - GDS, sign-off and ``--release`` (pass)
+     - +0.00395
+     - 0
+     - +0.0054
+     - 0
+     - 0
+     - 6,698
+     - 63.3%
+   * - release-1.0 (``xpic_ihp``)
+     - 71827d7, clean clone, from synthesis
+     - GDS, sign-off and ``--release`` (pass)
+     - +0.0267
+     - 0
+     - +0.0495
+     - 0
+     - 0
+     - 499,838
+     - 65.4%
 
-The signed-off runs are asap7-route-9 and ihp-route-9, both with the stage scripts of commit 8bbf65a. Two
+Release 1.0 is the run release-1.0: both levels from synthesis in one clean clone of commit 71827d7, both
+``signoff run --release`` passing, every figure equal to asap7-route-9 and ihp-route-8 (record in the folder
+release-1.0). Before it, the signed-off runs were asap7-route-9 and ihp-route-9, both with the stage scripts of commit 8bbf65a. Two
 clean checkouts of that commit at 7 threads repeated the recorded builds: asap7-route-9 equals asap7-route-6 in
 every stage figure up to the ECO stage, and ihp-route-8 equals ihp-route-6 in every sign-off figure. The
 record of ihp-route-7 to 9 is in the folder ihp-route-9.
