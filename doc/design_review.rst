@@ -158,7 +158,8 @@ shown, the fix that the specification now carries, and the test or run that cove
      - The Makefile's default is 7 threads, the count of every recorded run.
      - Clean checkouts at 7 threads repeated the recorded figures: asap7-route-9 repeated asap7-route-6 up to
        its ECO stage, and ihp-route-8 repeated all figures of ihp-route-6 (runs/signoff.csv unchanged). The
-       release run of both levels from one clean checkout waits for the locked IHP outline.
+       release run release-1.0 built both levels from one clean clone of 71827d7 and repeated every figure of
+       asap7-route-9 and ihp-route-8.
    * - R3-7
      - low
      - The ECO stage judged clock slew at the slow corner as a stand-in for sign-off's typical-corner limit.
@@ -179,8 +180,8 @@ shown, the fix that the specification now carries, and the test or run that cove
      - The README's figures came from several commits and runs.
      - The README names the commit and run of every figure. Release 1.0 is cut from one clean-checkout run of
        both levels.
-     - The release record in runs/ once both outlines are locked goals (the IHP outline is not yet, so the
-       release waits).
+     - The release record runs/release-1.0: one clean clone of commit 71827d7, ``signoff run --release``
+       passing on both levels, and the README's table with every figure from that run.
    * - R3-10
      - medium
      - No array pitch, keep-out or strap alignment was given for the products' arrays.
