@@ -360,7 +360,9 @@ Reset
 ``rst_n`` is synchronous and active low, and must stay low for at least 4 cycles. It is registered once at the
 boundary before it reaches the control registers, the taps and the sample buffer, while the boundary valid
 registers take it directly, so the ports refuse a word in exactly the cycles in which ``rst_n`` is low.
-``instance_id`` is a static strap that names the instance in configuration packets, and is not reset. The
+``instance_id`` is a static strap that names the instance in configuration packets. A register at the boundary
+loads it in every cycle and has no reset, so the strap must be stable from the first cycle of reset: the
+register then holds it from the second cycle, before the first packet can be taken. The
 specification (Reset) gives the state after reset, and the specification (Configuration packets) the packets.
 
 Test

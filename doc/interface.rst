@@ -85,7 +85,7 @@ Ports
      - ``instance_id``
      - 4
      - in
-     - static strap, compared with the packet ID field
+     - static strap, stable from the first cycle of reset; registered, then compared with the packet ID field
    * - south
      - ``scan_en``
      - 1
@@ -168,7 +168,8 @@ values in force at its strobe.
      - ``xpol_in_*`` with ``xpol_in_valid``
      - 0
 
-A packet is taken when its ID field ``main_in_i[13:10]`` equals ``instance_id``. A tap clear
+A packet is taken when its ID field ``main_in_i[13:10]`` equals ``instance_id`` as registered at the boundary in
+the cycle before. A tap clear
 (``main_in_q[9]``) is an action, not a stored value.
 
 Shared resources

@@ -349,7 +349,12 @@ and high from cycle R.
 
 ``rst_n`` is registered once at the boundary, and the registered reset clears every control register, every
 tap and the sample buffer. The boundary valid registers, the phase register and the output registers take
-``rst_n`` directly, which gives the exact cycles above. ``instance_id`` is a static strap and is not reset.
+``rst_n`` directly, which gives the exact cycles above. ``instance_id`` is a static strap: a 4-bit register at
+the boundary loads it in every cycle from the ungated clock and has no reset, and the packet address compare
+reads that register. The strap must be stable from the first cycle of reset, so that the register holds it
+from the second. The register was added after the RTL freeze: in release 1.0 the compare read the port, whose
+400 ps input budget left the ASAP7 build 3.95 ps of setup on the path into the tap-bank clock gate enables, and
+that margin came from a full reroute after the ECO repair had stopped at -2.6 ps (asap7-route-9).
 
 Pipeline
 --------

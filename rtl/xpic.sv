@@ -35,6 +35,7 @@ module xpic #(
   localparam int LANES = TAPS / 6;
 
   logic                          reset;
+  logic [3:0]                    instance_strap;
   logic                          word_valid;
   logic                          word_packet;
   logic [13:0]                   word_i;
@@ -90,6 +91,7 @@ module xpic #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .instance_id(instance_id),
     .main_in_i(main_in_i),
     .main_in_q(main_in_q),
     .main_in_valid(main_in_valid),
@@ -100,6 +102,7 @@ module xpic #(
     .xpol_in_q(xpol_in_q),
     .xpol_in_valid(xpol_in_valid),
     .reset(reset),
+    .instance_strap(instance_strap),
     .word_valid(word_valid),
     .word_packet(word_packet),
     .word_i(word_i),
@@ -116,7 +119,7 @@ module xpic #(
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .instance_id(instance_id),
+    .instance_id(instance_strap),
     .word_valid(word_valid),
     .word_packet(word_packet),
     .word_i(word_i),

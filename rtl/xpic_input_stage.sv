@@ -2,6 +2,7 @@ module xpic_input_stage (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic [3:0]  instance_id,
   input  logic [13:0] main_in_i,
   input  logic [13:0] main_in_q,
   input  logic        main_in_valid,
@@ -12,6 +13,7 @@ module xpic_input_stage (
   input  logic [11:0] xpol_in_q,
   input  logic        xpol_in_valid,
   output logic        reset,
+  output logic [3:0]  instance_strap,
   output logic        word_valid,
   output logic        word_packet,
   output logic [13:0] word_i,
@@ -45,6 +47,14 @@ module xpic_input_stage (
     reset <= ~rst_n;
     word_valid <= main_in_valid & rst_n;
     sample_valid <= xpol_in_valid & rst_n;
+  end
+
+  // instance strap: static, so it is loaded every cycle from the ungated clock and has no reset. The packet
+  // address compare then starts from a register instead of the port's input budget, which left 4 ps of setup
+  // margin on the compare's path into the tap-bank clock gates. The strap must be stable from the first
+  // cycle of reset, as the integration notes say.
+  always_ff @(posedge clk) begin
+    instance_strap <= instance_id;
   end
 
   // phase register

@@ -18,6 +18,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# constants at module ports (sign extension, rounding constants, carry-in) are folded across the kept
+# hierarchy, as on IHP: without it they held 10.7% of the synthesized cell area of release 1.0
+export SYNTH_OPT_HIER = 1
 
 # the platform overwrites this list, so the root Makefile passes it on make's command line.
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH later.

@@ -5,9 +5,11 @@ export CLOCK_GATE_OUTPUT = GCLK
 export TIE_PINS = TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L
 export CORE_UTILIZATION = 62
 
-# outline frozen with the RTL at 62% of the core and 2:1 (um)
-export DIE_AREA = 0 0 149.040 74.520
-export CORE_AREA = 0.972 1.080 148.014 73.440
+# outline at 62% of the core and 2:1 (um): 69.12 um is the height on the 1.08 um grid of rows (0.27 um) and, at
+# twice the width, of sites (0.054 um) and M5 tracks (0.048 um) nearest 62% of the folded netlist (61.07%;
+# 68.04 um gives 63.07%)
+export DIE_AREA = 0 0 138.240 69.120
+export CORE_AREA = 0.972 1.080 137.214 68.040
 export CORE_MARGIN = 1.08
 export SITE = asap7sc7p5t
 export TRACKS_TCL = $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
