@@ -87,7 +87,7 @@ $(eval $(call stage,5_1_grt,$(BUILD)/4_cts.sum flow/scripts/report_stage.tcl flo
 $(eval $(call stage,5_2_drt,$(BUILD)/5_1_grt.sum flow/scripts/routing.tcl,flow/scripts/detail_route.tcl))
 $(eval $(call stage,6_1_fill,$(BUILD)/5_2_drt.sum,flow/scripts/fill.tcl))
 $(eval $(call stage,6_2_eco,$(BUILD)/6_1_fill.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl flow/$(KIT)/eco.mk \
-  flow/scripts/clock_slew.tcl scripts/extract_spef.tcl,flow/scripts/eco.tcl))
+  flow/scripts/eco_route.tcl flow/scripts/clock_slew.tcl scripts/extract_spef.tcl,flow/scripts/eco.tcl))
 $(eval $(call stage,6_final,$(BUILD)/6_2_eco.sum flow/scripts/report_stage.tcl flow/scripts/routing.tcl,flow/scripts/final.tcl))
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb

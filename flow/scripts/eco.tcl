@@ -1,6 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/report_stage.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/routing.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/eco_route.tcl
 set ::clock_tree_built 1
 
 # extraction reorders the routed wires in memory and drops the router's patches (Min_Area and V1 enclosure
