@@ -136,6 +136,40 @@ if {[catch {
   # limit at sign-off in asap7-route-6, where global route, whose fitted capacitance reads long nets low, saw
   # them within it
   repair_design -slew_margin 10 -cap_margin 10
+  # repair_design judges the nets here by wire load models (EST-0027), not by the extraction, and left 14
+  # scan enable pins of the sample buffer up to 4% over the fast corner's 320 ps of slew at sign-off in the
+  # first build of the refrozen ASAP7 outline, all behind one BUFx24. At the extracted parasitics, the driver
+  # of each pin still over a slew or capacitance limit is sized up one drive strength, or, at the largest
+  # drive, its pins over the limit get a buffer of their own at their centre.
+  set split 0
+  dict for {name entry} [limit_violations] {
+    lassign $entry driver pins
+    set master [[$driver getMaster] getName]
+    set larger [next_drive $master]
+    if {$larger ne ""} {
+      replace_cell [get_cells $name] $larger
+      utl::info FLW 636 "$name sized from $master to [$larger name] for a pin over its slew or capacitance limit"
+      continue
+    }
+    if {![llength $pins]} {
+      utl::warn FLW 635 "$name ($master) is over a limit at its own pin and has no larger drive"
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins [get_pins $pins] -location $location \
+      -buffer_name eco_split_$split -net_name eco_split_net_$split
+    utl::info FLW 637 "[llength $pins] pins over a limit behind $name ($master, the largest drive) moved to\
+      eco_split_$split at $location"
+    incr split
+  }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning -verbose
   # hold is repaired only where it fails: 33 buffers for endpoints inside the stage margin left a scan input

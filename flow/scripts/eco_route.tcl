@@ -1,4 +1,5 @@
-# the ECO stage's routing: the router's own count of what it left, and the pin that a router error names
+# the ECO stage's repair and routing: the drivers of pins over their limits, the router's own count of what it
+# left, and the pin that a router error names
 
 # markers in a detailed route's violation report (-output_drc); a missing report is an error
 proc router_markers {report} {
@@ -25,4 +26,51 @@ proc message_iterm {block message} {
     return NULL
   }
   return [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+}
+
+# the pins over their slew or capacitance limit in the session's timing (every corner loaded), from the
+# violator lists of report_check_types, by the instance that drives each one's net: a dict of driver name to
+# {instance, load pins}; a line that names no pin or port of the design is an error
+proc limit_violations {} {
+  set drivers {}
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -digits 4
+    set report [sta::redirect_string_end]
+    foreach line [split $report \n] {
+      if {![string match "*VIOLATED*" $line]} {
+        continue
+      }
+      set name [lindex $line 0]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        if {[llength [get_ports -quiet $name]]} {
+          continue
+        }
+        error "report_check_types names $name, which is no pin of the design: $line"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set key [[$driver getInst] getName]
+        if {![dict exists $drivers $key]} {
+          dict set drivers $key [list [$driver getInst] {}]
+        }
+        if {![$iterm isOutputSignal]} {
+          lassign [dict get $drivers $key] inst pins
+          if {[lsearch -exact $pins $name] < 0} {
+            lappend pins $name
+          }
+          dict set drivers $key [list $inst $pins]
+        }
+      }
+    }
+  }
+  return $drivers
 }
