@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 A second reading of the plan added three cases (R2-1 to R2-3), and a review of the first signed-off builds
-added DR-9, DR-10 and R3-1 to R3-10. Each finding below has a failing case that was
+added DR-9, DR-10 and R3-1 to R3-10, and a review of release 1.0 added R4-1 to R4-3. Each finding below has a failing case that was
 shown, the fix that the specification now carries, and the test or run that covers it.
 
 .. list-table::
@@ -189,6 +189,35 @@ shown, the fix that the specification now carries, and the test or run that cove
        of stacked instances line up.
      - ``make array`` builds each product's array from the LEF abstract and checks overlap, pin access across
        the keep-out and strap alignment. It failed once on a pitch smaller than the block.
+   * - R4-1
+     - medium
+     - The ASAP7 netlist of release 1.0 kept the logic on constant module inputs (sign extension, rounding
+       constants, carries), 10.7% of its synthesized cell area, and its outline was frozen around it.
+     - ASAP7 synthesis folds the constants at module ports as IHP does (``SYNTH_OPT_HIER``), and the ASAP7
+       outline is refrozen at 62% of the new floorplan cell area: 138.240 x 69.120 um.
+     - The cell class table before and after (runs/asap7-route-10: logic 5,011.7 to 4,184.5 um2, tie cells 1,161
+       to 442, placed cells 45,353 to 39,618) and the floorplan check at 61.43%, which fails on the release-1.0
+       outline (52.69%). The RTL check lists the registers that the folding removes or renames as retimed, and
+       667 of its compare points rest on random runs.
+   * - R4-2
+     - high
+     - The ASAP7 setup closure in release 1.0 rested on a full reroute: the path from the ``instance_id`` port
+       through the address compare into the tap-bank gate enables was repaired only to -2.6 ps and closed at
+       +3.95 ps.
+     - ``instance_id`` is registered at the boundary, loaded every cycle and not reset; the strap must be stable
+       from the first cycle of reset.
+     - Sign-off of both rebuilt levels (asap7-route-10, ihp-route-10): the path has +222.2 ps at SS, and the
+       worst ASAP7 setup path is +20.2 ps between registers; the bench and gate-level simulation pass.
+   * - R4-3
+     - medium
+     - The ASAP7 ECO stage lost a pin access point (DRT-1231), routed every signal net again and left 368 router
+       spacing markers.
+     - The router, given the routed layout back, checks the clock nets against the tree's non-default rules,
+       which the first route had not held at every clock pin (357 markers with nothing changed, 0 with the rules
+       off). The ECO stage takes the rules off before an incremental route, reroutes only a net that loses an
+       access point, and fails on any marker left.
+     - The ECO stage's router count of zero in asap7-route-10 (113, 8, 1, 0 markers over four iterations, no
+       DRT-1231); the marker count reads 368 on the asap7-route-9 report.
 
 The budget reviewer's estimate of the complex-product stage (Booth tree and a 25-bit add in one cycle at the
 ASAP7 slow corner) was not a fault. The MAC units keep products and accumulators in carry-save form, so that

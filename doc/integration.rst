@@ -10,7 +10,11 @@ register, so the top sees only register-to-pin and pin-to-register paths.
 The two levels differ in their number of taps, TAPS, which sets the number of lanes of six taps each. Both
 have the same ports, pin order and layers. The figures below come from release 1.0 (run release-1.0, commit 71827d7),
 whose builds of both levels repeat the earlier signed-off runs asap7-route-9 and ihp-route-9 figure for figure,
-and each table names its run.
+and each table names its run. After the release the ASAP7 outline was refrozen for the netlist with its
+constants folded (run asap7-route-10, not yet released, since the locked die-area goal is still the release-1.0
+outline). Where a table or paragraph names asap7-route-10 it describes that outline: the level table, the ASAP7
+pins, the supply straps and the array. The other ASAP7 figures are release 1.0's; runs/asap7-route-10 gives the
+new build's timing, clock and view figures.
 
 .. list-table::
    :header-rows: 1
@@ -25,10 +29,10 @@ and each table names its run.
    * - ``xpic_asap7``
      - 12
      - 2
-     - 149.040 x 74.520 um
-     - 45,353
-     - 3,461
-     - release-1.0
+     - 138.240 x 69.120 um (release 1.0: 149.040 x 74.520 um)
+     - 39,618 (release 1.0: 45,353)
+     - 3,445 (release 1.0: 3,461)
+     - asap7-route-10
    * - ``xpic_ihp``
      - 6
      - 1
@@ -90,7 +94,7 @@ The tables are generated from the LEF abstract by ``make pin_table KIT=... RUN_N
 ASAP7
 ~~~~~
 
-The ASAP7 tables are from the abstract of run release-1.0.
+The ASAP7 tables are from the abstract of run asap7-route-10.
 
 .. include:: generated/pins_asap7.rst
 
@@ -104,8 +108,8 @@ The IHP tables are from the abstract of run release-1.0.
 Supply
 ------
 
-The ASAP7 supply pins are the M6 straps, 13 for VDD and 14 for VSS, horizontal across the block at 5.4 um per
-net. The chip owns M7 and above, so its M7 straps drop onto them. The IHP supply pins are the TopMetal1 straps,
+The ASAP7 supply pins are the M6 straps, 12 for VDD and 13 for VSS (asap7-route-10; 13 and 14 in release 1.0),
+horizontal across the block at 5.4 um per net. The chip owns M7 and above, so its M7 straps drop onto them. The IHP supply pins are the TopMetal1 straps,
 16 for VDD and 17 for VSS, vertical across the block at 75.6 um per net, and TopMetal2 is left to the chip. The
 block's drop was computed with every pin shape held at the ideal supply, so the chip must feed every strap.
 
@@ -169,10 +173,10 @@ west pins and on the standard-cell rows.
      - 8 in a column
      - 1.2 um
      - 2.16 um (M4 tracks 0.048 um, rows 0.27 um)
-     - 77.76 um
-     - 3.24 um
-     - 149.04 x 618.84 um
-     - release-1.0
+     - 71.28 um (release 1.0: 77.76 um)
+     - 2.16 um (release 1.0: 3.24 um)
+     - 138.24 x 568.08 um
+     - asap7-route-10
    * - licensed-band modem (IHP)
      - 2 stacked
      - 10.5 um
@@ -189,7 +193,7 @@ as on ASAP7.
 
 The chip feeds the supply straps from the layer above, M7 on ASAP7 and TopMetal2 on IHP, since the abstract's
 obstructions cover the rest of the strap layer and the straps end inside the outline. In the ASAP7 column the
-M6 straps of every instance span the same x (0.972 to 148.014 um from the instance's origin), so every M7 strap
+M6 straps of every instance span the same x (0.972 to 137.214 um from the instance's origin; 148.014 um in release 1.0), so every M7 strap
 of the chip crosses all eight. In the IHP column the TopMetal1 straps of both instances lie at the same x, so
 both take the same via pattern from the chip's TopMetal2 straps.
 
@@ -410,10 +414,11 @@ IHP kit are not affected.
 Known limits
 ------------
 
-The block's own setup margin at sign-off is small, 3.95 ps on ASAP7 (release-1.0) and 26.7 ps on IHP
-(release-1.0), both at the slow corner in mode ``func``. The ASAP7 path runs from the ``instance_id`` strap,
+The block's own setup margin at sign-off is small in release 1.0, 3.95 ps on ASAP7 and 26.7 ps on IHP, both at
+the slow corner in mode ``func``; after the strap register it is 20.2 ps on ASAP7 (asap7-route-10) and 78.9 ps on
+IHP (ihp-route-10), and ASAP7 hold at FF is 2.6 ps. In release 1.0 the ASAP7 path runs from the ``instance_id`` port,
 with its 400 ps input budget, through the configuration address compare into the enables of tap-bank clock
-gates; a top that ties ``instance_id`` to constants, as the strap is meant, has no timing on it at all. The IHP
+gates; with the strap registered it starts at the register, and the worst ASAP7 path is between registers. The IHP
 path is between registers and carries the CORDIC's cosine across the die into the derotator. A
 top that times the block flat from the hand-off netlist and SPEF has only that margin for larger derates or
 uncertainty than the block's constraints.

@@ -454,7 +454,7 @@ Size and floorplan
 ------------------
 
 Each level takes the tap count whose placed cell count comes nearest its planned count, about 45,000 placed
-cells on ASAP7 and 29,000 on IHP. The synthesized counts are a cross-check. The ``cells`` figure of each
+cells on ASAP7 (corrected below to 39,600) and 29,000 on IHP (corrected to 31,700). The synthesized counts are a cross-check. The ``cells`` figure of each
 level's limits is only the ceiling of the size check and does not decide. The count of a level with another
 tap count comes from a placement of that size with the same flow and a computed outline.
 
@@ -469,7 +469,8 @@ tap count comes from a placement of that size with the same flow and a computed 
    * - ASAP7
      - 45,000
      - 29,036 placed in asap7-place-3 (32,377 synthesized)
-     - 45,353 placed in asap7-route-9 (49,064 synthesized)
+     - 39,618 placed in asap7-route-10 (45,970 synthesized); 45,353 in release 1.0 (49,064) before the
+       constants were folded
      - 12
    * - IHP
      - 29,000
@@ -484,13 +485,19 @@ gates' drivers included, and placement and timing repair add 2,945 buffers, most
 between units. With 1,179 tie cells and 9 antenna diodes that makes 31,709. Neither logic nor padding is added
 or cut to reach a size.
 
-Two flow settings remove cells that serve no function. IHP synthesis folds the constants at module ports (sign
-extension, rounding constants, carries) into the logic behind them (``SYNTH_OPT_HIER``); with every module
-kept and nothing folded, the TAPS = 6 netlist had 38,944 cells and 10,335 tie cells once placed (ihp-place-9).
-ASAP7 keeps its synthesis unchanged, because its outline was frozen with that netlist, and folding removes
-10.7% of its cell area, which would leave the frozen outline about 56% full. On both kits the stitch stage, after
+After release 1.0 the ASAP7 build at TAPS = 12 is corrected here to 39,600 placed cells (asap7-route-10), 12%
+below the planned 45,000. The cause is the folding of the constants at module ports below: release 1.0 kept
+that logic on ASAP7 (45,353 placed), and the outline had been frozen around it. TAPS = 12 is still nearest the
+planned count (TAPS = 6 placed 29,036 before folding, TAPS = 18 adds a third lane).
+
+Two flow settings remove cells that serve no function. Synthesis folds the constants at module ports (sign
+extension, rounding constants, carries) into the logic behind them (``SYNTH_OPT_HIER``), on IHP since its
+first full build and on ASAP7 since release 1.0; with every module kept and nothing folded, the IHP TAPS = 6
+netlist had 38,944 cells and 10,335 tie cells once placed (ihp-place-9), and the ASAP7 netlist kept 10.7% of its
+synthesized cell area on constant inputs (release 1.0). On both kits the stitch stage, after
 global placement, shares one tie cell among the tied pins of a square (25 um on IHP, 4 um on ASAP7), up to 8
-pins. IHP has 4,880 tied pins and 1,179 tie cells, ASAP7 6,928 and 1,161, where one tie cell a pin gave
+pins. IHP has 4,880 tied pins and 1,179 tie cells, ASAP7 442 tie cells after folding (1,161 for 6,928 tied pins in
+release 1.0), where one tie cell a pin gave
 10,335 (ihp-place-9) and 6,928 (asap7-route-5).
 
 On ASAP7 the scan chains also take the flops of each gated clock branch in one run. Neighbours on different
@@ -505,43 +512,43 @@ The placed cells of each final database by class (``make cell_classes``):
    :header-rows: 1
 
    * - Class
-     - ASAP7 (asap7-route-9)
-     - IHP (ihp-route-9)
+     - ASAP7 (asap7-route-10)
+     - IHP (release-1.0)
    * - logic
-     - 37,869 (5,011.7 um2)
+     - 33,072 (4,184.5 um2)
      - 24,090 (277,427.2 um2)
    * - scan flops
-     - 3,461 (1,262.3 um2)
+     - 3,445 (1,256.4 um2)
      - 2,470 (156,862.1 um2)
    * - clock gates
      - 96 (27.1 um2)
      - 75 (2,313.4 um2)
    * - tie cells
-     - 1,161 (50.8 um2)
+     - 442 (19.3 um2)
      - 1,179 (8,556.7 um2)
    * - port buffers
      - 161 (11.9 um2)
      - 159 (1,161.2 um2)
    * - placement buffers
-     - 734 (62.0 um2)
+     - 699 (58.8 um2)
      - 2,137 (16,179.0 um2)
    * - electrical repair
-     - 128 (42.1 um2)
+     - 121 (39.6 um2)
      - 533 (3,998.9 um2)
    * - setup repair
-     - 38 (5.8 um2)
+     - 26 (4.5 um2)
      - 60 (471.7 um2)
    * - hold buffers
-     - 630 (45.9 um2)
+     - 615 (44.8 um2)
      - 56 (914.5 um2)
    * - clock buffers
-     - 481 (126.2 um2)
+     - 515 (135.2 um2)
      - 668 (28,732.8 um2)
    * - clock balance buffers
-     - 336 (24.5 um2)
+     - 157 (11.4 um2)
      - 87 (789.3 um2)
    * - clock dummy loads
-     - 258 (27.9 um2)
+     - 269 (24.3 um2)
      - 111 (613.3 um2)
    * - clock gate drivers
      - none
@@ -550,16 +557,16 @@ The placed cells of each final database by class (``make cell_classes``):
      - none
      - 9 (49.0 um2)
    * - taps
-     - 675 (19.7 um2)
+     - 625 (18.2 um2)
      - none
    * - endcaps
-     - 536 (15.6 um2)
+     - 496 (14.5 um2)
      - none
    * - decaps
-     - 22,876 (3,221.7 um2)
+     - 19,131 (2,663.9 um2)
      - none
    * - fillers
-     - 31,217 (684.7 um2)
+     - 27,778 (608.4 um2)
      - 38,039 (264,372.6 um2)
 
 Repair, placement and port buffers are named by the resizer; clock cells by the tree stage. Physical cells
@@ -576,7 +583,11 @@ The RTL is frozen at commit 54697d8. The last changes had these reasons:
   CORDIC and lane-sum adders, which led to the error scale 2^(15-k), the LMS resolve stage, Han-Carlson trees
   where fanout bound and the carry-select saturation (Pipeline and Arithmetic structure).
 
-Later RTL changes need a reason from a report, a review or a failing test. One has followed: the top's TAPS
+Later RTL changes need a reason from a report, a review or a failing test. Two have followed. After release
+1.0, ``instance_id`` is registered at the boundary (Reset), because the ASAP7 setup closure of the path from
+the port through the packet address compare into the tap-bank clock gate enables rested on a full reroute
+(+3.95 ps at sign-off after the ECO repair stopped at -2.6 ps); registered, that path has +222 ps at SS
+(asap7-route-10). Before it, the top's TAPS
 default became the define ``XPIC_TAPS``, so that each level sets its size from its design description (12 on
 ASAP7, 6 on IHP) by the size rule above. The logic at a given TAPS is unchanged.
 
@@ -596,21 +607,26 @@ core differs or the utilization at the floorplan drifts more than one point from
      - Final cell area
      - Final utilization
    * - ASAP7
-     - asap7-route-4 (TAPS = 12)
-     - 6,598.0 um2
-     - 147.042 x 72.360 um at (0.972, 1.080)
-     - 149.040 x 74.520 um
-     - 6,698.3 um2 (asap7-route-9)
-     - 63.3%
+     - asap7-route-10 (TAPS = 12, constants folded)
+     - 5,571.1 um2
+     - 136.242 x 66.960 um at (0.972, 1.080)
+     - 138.240 x 69.120 um
+     - 5,817.8 um2 (asap7-route-10)
+     - 64.1%
    * - IHP
      - ihp-place-10 (TAPS = 6)
      - 473,781.6 um2
      - 1,240.320 x 616.140 um at (11.520, 7.560)
      - 1,262.520 x 631.260 um
-     - 499,838.2 um2 (ihp-route-6 and ihp-route-9)
+     - 499,838.2 um2 (release-1.0)
      - 65.4%
 
-Utilization at the outline is 62.34% (ASAP7, asap7-route-9) and 62.00% (IHP, ihp-route-9) by the floorplan check.
+Utilization at the outline is 61.43% (ASAP7, asap7-route-10) and 62.00% (IHP, release-1.0) by the floorplan check.
+The ASAP7 outline was refrozen after release 1.0 for the folded netlist: at 2:1 the die height steps by 1.08 um
+(rows of 0.27 um, and at twice the width sites of 0.054 um and M5 tracks of 0.048 um), and 69.12 um gives
+61.07% of the core at the floorplan's cell area, the grid point nearest 62% (68.04 um gives 63.07%). Release 1.0
+has the outline 149.040 x 74.520 um (core 147.042 x 72.360 um), frozen from asap7-route-4 at 6,598.0 um2, which
+the locked die-area goal still holds.
 The clock tree and the repair buffers add the rest up to the final figures. The floorplan counts one tie cell
 for each tied pin, as the placer needs them; the stitch stage shares them afterwards.
 

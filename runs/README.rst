@@ -373,6 +373,26 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 499,838
      - 65.4%
+   * - asap7-route-10
+     - 0b202e8 to 6_1_fill, e743149 from the ECO stage; fresh clone
+     - GDS and sign-off (open: die-area goal only)
+     - +0.0202
+     - 0
+     - +0.0026
+     - 0
+     - 0
+     - 5,818
+     - 64.1%
+   * - ihp-route-10
+     - e743149, fresh clone, from synthesis
+     - GDS and sign-off (pass)
+     - +0.0789
+     - 0
+     - +0.0454
+     - 0
+     - 0
+     - 501,448
+     - 65.6%
 
 Release 1.0 is the run release-1.0: both levels from synthesis in one clean clone of commit 71827d7, both
 ``signoff run --release`` passing, every figure equal to asap7-route-9 and ihp-route-8 (record in the folder
@@ -380,6 +400,11 @@ release-1.0). Before it, the signed-off runs were asap7-route-9 and ihp-route-9,
 clean checkouts of that commit at 7 threads repeated the recorded builds: asap7-route-9 equals asap7-route-6 in
 every stage figure up to the ECO stage, and ihp-route-8 equals ihp-route-6 in every sign-off figure. The
 record of ihp-route-7 to 9 is in the folder ihp-route-9.
+
+After the release, asap7-route-10 and ihp-route-10 rebuilt both levels for the ASAP7 area recovery (constants
+folded, outline refrozen at 138.240 x 69.120 um, ``instance_id`` registered, ECO routing fixed). They are not
+released: the locked ASAP7 die-area goal is still the release-1.0 outline, and runs/signoff.csv now holds their
+figures.
 
 Runs marked 'working tree' were made from states that were never committed as such. The first three have no
 record. ihp-place-9 to 12 and asap7-place-3 are at TAPS = 6 unless marked, with the floorplan's cell area

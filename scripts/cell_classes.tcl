@@ -40,6 +40,7 @@ set inserted_prefixes {
   wire "electrical repair"
   fanout "electrical repair"
   load_slew "electrical repair"
+  eco_split_ "electrical repair"
   max_cap "electrical repair"
   max_length "electrical repair"
   rebuffer "setup repair"
@@ -49,6 +50,8 @@ set inserted_prefixes {
 }
 set clock_prefixes {
   clkbuf_ "clock buffers"
+  clkbuf_leaf_ "clock buffers"
+  clkbuf_regs_ "clock buffers"
   delaybuf_ "clock buffers"
   clock_delay_ "clock balance buffers"
   clkload "clock dummy loads"
