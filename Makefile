@@ -41,7 +41,7 @@ ORFS_WORK = $(BUILD_DIR)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 ORFS_REPORTS = $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 
-$(eval $(call stamp,1_synth,$(VERILOG_FILES) designs/xpic_$(KIT).json flow/$(KIT)/config.mk $(SDC_FILE)))
+$(eval $(call stamp,1_synth,$(VERILOG_FILES) designs/xpic_$(KIT).json flow/$(KIT)/config.mk $(SDC_FILE) $(SYNTH_SCRIPT)))
 $(BUILD)/1_synth.odb: $(BUILD)/1_synth.sum
 	rm -rf $(ORFS_WORK)
 	taskset -c $(CPUS) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/$(KIT)/config.mk) \

@@ -53,8 +53,9 @@ max = 6
 figure = "bench_xpol_to_error_cycles"
 max = 19
 
-# outline frozen with the RTL: 149.040 x 74.520 um, 2:1, 62% of the core at the floorplan's cell area
+# outline refrozen with the constants at module ports folded: 138.240 x 69.120 um, 2:1, 62% of the core at
+# the floorplan's cell area (release 1.0 was 149.040 x 74.520 um)
 [[goal]]
 figure = "die_area_um2"
-min = 11106.0
-max = 11107.0
+min = 9555.0
+max = 9556.0

@@ -21,6 +21,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # constants at module ports (sign extension, rounding constants, carry-in) are folded across the kept
 # hierarchy, as on IHP: without it they held 10.7% of the synthesized cell area of release 1.0
 export SYNTH_OPT_HIER = 1
+# ORFS's synthesis with the registers named before that optimisation cuts unread outputs from them, so that
+# the RTL check pairs every register (see the script's head)
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth_named.tcl
 
 # the platform overwrites this list, so the root Makefile passes it on make's command line.
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH later.
