@@ -1,18 +1,18 @@
 name,figure,value
 xpic_asap7,bench_cycles_per_symbol,6
 xpic_asap7,bench_xpol_to_error_cycles,16
-xpic_asap7,cell_area_um2,5817.84
+xpic_asap7,cell_area_um2,5758.39
 xpic_asap7,core_area_um2,9122.76
 xpic_asap7,die_area_um2,9555.15
 xpic_asap7,excepted_endpoints,0
 xpic_asap7,exceptions,2
-xpic_asap7,hold_slack_ns,0.002635
+xpic_asap7,hold_slack_ns,0.005297
 xpic_asap7,period_ns,1
-xpic_asap7,power_mw,16.8847
-xpic_asap7,setup_slack_ns,0.020203
-xpic_asap7,synth_cells,45970
+xpic_asap7,power_mw,16.9774
+xpic_asap7,setup_slack_ns,0.016364
+xpic_asap7,synth_cells,45722
 xpic_asap7,timed_endpoints,13994
-xpic_asap7,wire_length_um,155927
+xpic_asap7,wire_length_um,151929
 xpic_ihp,bench_cycles_per_symbol,6
 xpic_ihp,bench_xpol_to_error_cycles,16
 xpic_ihp,cell_area_um2,501448
