@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 A second reading of the plan added three cases (R2-1 to R2-3), and a review of the first signed-off builds
-added DR-9, DR-10 and R3-1 to R3-10, and a review of release 1.0 added R4-1 to R4-3. Each finding below has a failing case that was
-shown, the fix that the specification now carries, and the test or run that covers it.
+added DR-9, DR-10 and R3-1 to R3-10, and a review of release 1.0 added R4-1 to R4-3, and a review of the area recovery added R5-1 and R5-2. Each
+finding below has a failing case that was shown, the fix that the specification now carries (R5-2 is still
+open), and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +219,35 @@ shown, the fix that the specification now carries, and the test or run that cove
        access point, and fails on any marker left.
      - The ECO stage's router count of zero in asap7-route-10 (113, 8, 1, 0 markers over four iterations, no
        DRT-1231); the marker count reads 368 on the asap7-route-9 report.
+   * - R5-1
+     - medium
+     - The ASAP7 RTL check listed registers under ``[[retimed]]`` although nothing is retimed, so 667 of its
+       10,469 compare points rested on random runs (asap7-route-10). The cause: synthesis with ``-hieropt`` cut
+       the output bits of control's ``word_stage`` shift register that the parent does not read from their
+       registers and tied them to 0, and ten of the registers were then left with generated names
+       (``control._340_`` to ``control._349_``) that the check could not pair with the RTL. IHP synthesis leaves
+       the same ten registers unnamed, and its check still pairs them.
+     - ASAP7 synthesis runs ORFS's script through flow/scripts/synth_named.tcl, which splits every register to
+       single bits and names it after its output before the hierarchical optimisation. The ``[[retimed]]``
+       entry is removed.
+     - The RTL check of release-1.1 (runs/release-1.1), with no ``[[retimed]]`` entry: all 10,571 compare
+       points proved, none on random runs. Before the layout, the
+       same check on the new synthesized netlist proved all 3,566 register next states and 71 outputs, and on
+       the synthesized netlist of asap7-route-10 with only those ten registers renamed by hand it proved all of
+       them too, where the unchanged one left 769 next states unproved. Four
+       RTL registers, bit 0 of the LMS units' product-sum registers (named ``lanes[k].lms_unit.adder_i.a[0]``
+       and ``adder_q.a[0]`` by the check), are removed by synthesis and have no partner. The check proves every
+       register and output without them.
+   * - R5-2
+     - medium
+     - The clock tree's non-default rule (36 nm spacing on ASAP7) is not what the router built: loading the
+       filled asap7-route-9 database with nothing changed, the router read 357 spacing markers, all on clock
+       nets, which sit 27 nm from the M2 rails or from their neighbours, although the first detailed route had
+       ended with none. The ECO stage takes the rules off before its incremental route, so a clock net that it
+       routes again gets the kit's spacing only. Sign-off times no crosstalk, so none of its checks sees this.
+     - Open. The next change finds where the rule is lost and routes the clock nets to it on both levels.
+     - Listed as a known weakness in the README of release 1.1 with these figures (the probe of the
+       asap7-route-10 record).
 
 The budget reviewer's estimate of the complex-product stage (Booth tree and a 25-bit add in one cycle at the
 ASAP7 slow corner) was not a fault. The MAC units keep products and accumulators in carry-save form, so that

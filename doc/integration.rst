@@ -8,13 +8,10 @@ die places 2. Both macros are cell ``xpic``. Each has one clock, ``clk``, one sy
 register, so the top sees only register-to-pin and pin-to-register paths.
 
 The two levels differ in their number of taps, TAPS, which sets the number of lanes of six taps each. Both
-have the same ports, pin order and layers. The figures below come from release 1.0 (run release-1.0, commit 71827d7),
-whose builds of both levels repeat the earlier signed-off runs asap7-route-9 and ihp-route-9 figure for figure,
-and each table names its run. After the release the ASAP7 outline was refrozen for the netlist with its
-constants folded (run asap7-route-10, not yet released, since the locked die-area goal is still the release-1.0
-outline). Where a table or paragraph names asap7-route-10 it describes that outline: the level table, the ASAP7
-pins, the supply straps and the array. The other ASAP7 figures are release 1.0's; runs/asap7-route-10 gives the
-new build's timing, clock and view figures.
+have the same ports, pin order and layers. The figures below come from release 1.1 (run release-1.1, commit
+a42fb7b), at the ASAP7 outline refrozen for the netlist with its constants folded, and each table names its
+run. Release 1.0 (commit 71827d7) had an ASAP7 outline of 149.040 x 74.520 um; its figures are in
+runs/release-1.0.
 
 .. list-table::
    :header-rows: 1
@@ -30,16 +27,16 @@ new build's timing, clock and view figures.
      - 12
      - 2
      - 138.240 x 69.120 um (release 1.0: 149.040 x 74.520 um)
-     - 39,618 (release 1.0: 45,353)
+     - 39,267 (release 1.0: 45,353)
      - 3,445 (release 1.0: 3,461)
-     - asap7-route-10
+     - release-1.1
    * - ``xpic_ihp``
      - 6
      - 1
      - 1,262.520 x 631.260 um
-     - 31,709
-     - 2,470
-     - release-1.0
+     - 31,743 (release 1.0: 31,709)
+     - 2,474 (release 1.0: 2,470)
+     - release-1.1
 
 Views
 -----
@@ -94,21 +91,21 @@ The tables are generated from the LEF abstract by ``make pin_table KIT=... RUN_N
 ASAP7
 ~~~~~
 
-The ASAP7 tables are from the abstract of run asap7-route-10.
+The ASAP7 tables are from the abstract of run release-1.1.
 
 .. include:: generated/pins_asap7.rst
 
 IHP
 ~~~
 
-The IHP tables are from the abstract of run release-1.0.
+The IHP tables are from the abstract of run release-1.1.
 
 .. include:: generated/pins_ihp.rst
 
 Supply
 ------
 
-The ASAP7 supply pins are the M6 straps, 12 for VDD and 13 for VSS (asap7-route-10; 13 and 14 in release 1.0),
+The ASAP7 supply pins are the M6 straps, 12 for VDD and 13 for VSS (release-1.1; 13 and 14 in release 1.0),
 horizontal across the block at 5.4 um per net. The chip owns M7 and above, so its M7 straps drop onto them. The IHP supply pins are the TopMetal1 straps,
 16 for VDD and 17 for VSS, vertical across the block at 75.6 um per net, and TopMetal2 is left to the chip. The
 block's drop was computed with every pin shape held at the ideal supply, so the chip must feed every strap.
@@ -131,19 +128,19 @@ block's supply pins must stay under 3% less the block's share.
      - Budget of the block's grid
      - Run
    * - ``xpic_asap7``
-     - 17.7 mW
-     - 25.3 mA at 0.7 V
-     - 0.45% (3.15 mV)
-     - 0.40% (2.82 mV)
+     - 17.0 mW
+     - 24.3 mA at 0.7 V
+     - 0.56% (3.94 mV)
+     - 0.40% (2.77 mV)
      - 1%
-     - release-1.0
+     - release-1.1
    * - ``xpic_ihp``
-     - 34.6 mW
-     - 28.9 mA at 1.2 V
-     - 0.13% (1.52 mV)
-     - 0.13% (1.55 mV)
+     - 35.1 mW
+     - 29.3 mA at 1.2 V
+     - 0.12% (1.39 mV)
+     - 0.14% (1.64 mV)
      - 1%
-     - release-1.0
+     - release-1.1
 
 Arrays
 ------
@@ -176,7 +173,7 @@ west pins and on the standard-cell rows.
      - 71.28 um (release 1.0: 77.76 um)
      - 2.16 um (release 1.0: 3.24 um)
      - 138.24 x 568.08 um
-     - asap7-route-10
+     - release-1.1
    * - licensed-band modem (IHP)
      - 2 stacked
      - 10.5 um
@@ -184,7 +181,7 @@ west pins and on the standard-cell rows.
      - 642.60 um
      - 11.34 um
      - 1,262.52 x 1,273.86 um
-     - release-1.0
+     - release-1.1
 
 The two IHP instances are stacked rather than placed side by side. Side by side, the inputs of the eastern
 instance would face the outputs of the western one, and its streams would have to cross the other instance,
@@ -222,28 +219,40 @@ The specification's limits at every corner are 350 ps of insertion and 80 ps of 
      - Run
    * - ``xpic_asap7``
      - SS
-     - 307.7 ps
-     - 280.3 ps
-     - 44.3 ps
-     - release-1.0
+     - 293.0 ps
+     - 270.4 ps
+     - 38.8 ps
+     - release-1.1
+   * - ``xpic_asap7``
+     - TT
+     - 215.7 ps
+     - 196.9 ps
+     - 32.8 ps
+     - release-1.1
+   * - ``xpic_asap7``
+     - FF
+     - 173.9 ps
+     - 157.1 ps
+     - 29.5 ps
+     - release-1.1
    * - ``xpic_ihp``
      - slow
-     - 1.80 ns
-     - 1.71 ns
-     - 0.17 ns
-     - release-1.0
+     - 1.85 ns
+     - 1.77 ns
+     - 0.18 ns
+     - release-1.1
    * - ``xpic_ihp``
      - typical
-     - 1.14 ns
-     - 1.08 ns
-     - 0.11 ns
-     - release-1.0
+     - 1.17 ns
+     - 1.12 ns
+     - 0.12 ns
+     - release-1.1
    * - ``xpic_ihp``
      - fast
-     - 0.78 ns
-     - 0.74 ns
+     - 0.79 ns
+     - 0.75 ns
      - 0.09 ns
-     - release-1.0
+     - release-1.1
 
 Insertion and mean are late arrivals at the register clock pins with the 5% late derate of the block's
 constraints, by scripts/clock_tree.tcl with extracted parasitics, and the skew is the spread of those late
@@ -298,40 +307,58 @@ those arrivals and the resolved delays of mode ``func``, rounded to 1 fs on ASAP
      - Run
    * - ``xpic_asap7``
      - SS
-     - 235.780 ps, 280.216 ps
-     - 680.216 ps
-     - 830.216 ps
-     - 235.780 ps
-     - 169.784 ps
-     - -235.780 ps
-     - release-1.0
+     - 227.302 ps, 269.888 ps
+     - 669.888 ps
+     - 819.888 ps
+     - 227.302 ps
+     - 180.112 ps
+     - -227.302 ps
+     - release-1.1
+   * - ``xpic_asap7``
+     - TT
+     - 166.871 ps, 196.648 ps
+     - 596.648 ps
+     - 746.648 ps
+     - 166.871 ps
+     - 253.352 ps
+     - -166.871 ps
+     - release-1.1
+   * - ``xpic_asap7``
+     - FF
+     - 134.240 ps, 156.903 ps
+     - 556.903 ps
+     - 706.903 ps
+     - 134.240 ps
+     - 293.097 ps
+     - -134.240 ps
+     - release-1.1
    * - ``xpic_ihp``
      - slow
-     - 1.548 ns, 1.711 ns
-     - 4.111 ns
-     - 5.011 ns
-     - 1.548 ns
-     - 0.989 ns
-     - -1.548 ns
-     - release-1.0
+     - 1.597 ns, 1.765 ns
+     - 4.165 ns
+     - 5.065 ns
+     - 1.597 ns
+     - 0.935 ns
+     - -1.597 ns
+     - release-1.1
    * - ``xpic_ihp``
      - typical
-     - 0.980 ns, 1.084 ns
-     - 3.484 ns
-     - 4.384 ns
-     - 0.980 ns
-     - 1.616 ns
-     - -0.980 ns
-     - release-1.0
+     - 1.010 ns, 1.116 ns
+     - 3.516 ns
+     - 4.416 ns
+     - 1.010 ns
+     - 1.584 ns
+     - -1.010 ns
+     - release-1.1
    * - ``xpic_ihp``
      - fast
-     - 0.667 ns, 0.737 ns
-     - 3.137 ns
-     - 4.037 ns
-     - 0.667 ns
-     - 1.963 ns
-     - -0.667 ns
-     - release-1.0
+     - 0.682 ns, 0.754 ns
+     - 3.154 ns
+     - 4.054 ns
+     - 0.682 ns
+     - 1.946 ns
+     - -0.682 ns
+     - release-1.1
 
 The hand-off SDC also carries the clock with its uncertainty and propagation, on-chip variation with the 5%
 derates, case analysis of ``scan_en``, and the boundary drivers and loads of the block's constraints. With the
@@ -340,7 +367,7 @@ reads each file in a fresh OpenSTA session with only the netlist, the SPEF and t
 the correction given under Test) and compares the worst setup and hold slack of every port, and the worst slack
 of the block, with the block's own constraints on the final database. The check fails on a difference above 10
 ps (ASAP7) or 60 ps (IHP), on a port timed on one side only, or on a register that no clock reaches. On the
-databases of both levels in release-1.0 every port matched within 0.002 ps in both modes at all three
+databases of both levels in release-1.1 every port matched within 0.002 ps in both modes at all three
 corners.
 
 Timing views
@@ -355,9 +382,9 @@ one table cannot carry both. The setup and hold constraints and the insertion de
 block's derated values at that corner. The arcs count from the ``clk`` pin, so a top that reads the views with
 its tree balanced against the stated insertion delay times the block's ports under the convention above. The
 views are written without a driving cell on the clock port, and the top applies its own derates (5% early and
-late) to the arcs. Every port arc and the insertion delay match the routed block within 6.5 ps on ASAP7
-(release-1.0, on ``scan_out[3]``, against a tolerance of 10 ps) and 1.3 ps on IHP (release-1.0) at all three
-corners.
+late) to the arcs. Every port arc and the insertion delay match the routed block within 1.6 ps on ASAP7
+(release-1.1, on ``error_i[2]``, against a tolerance of 10 ps) and 1.5 ps on IHP (release-1.1, on
+``error_q[5]``, against 60 ps) at all three corners.
 
 Reset
 -----
@@ -390,16 +417,16 @@ period with ``scan_en`` held high.
      - Run
    * - ``xpic_asap7``
      - 8
-     - 432 or 433
-     - 3,461
+     - 430 or 431
+     - 3,445
      - 100 MHz
-     - release-1.0
+     - release-1.1
    * - ``xpic_ihp``
      - 8
-     - 308 or 309
-     - 2,470
+     - 309 or 310
+     - 2,474
      - 50 MHz
-     - release-1.0
+     - release-1.1
 
 The floorplan check counts the chains and their flops on the final database, and a shift simulation of the final
 netlist sends a pattern through every chain.
@@ -414,14 +441,18 @@ IHP kit are not affected.
 Known limits
 ------------
 
-The block's own setup margin at sign-off is small in release 1.0, 3.95 ps on ASAP7 and 26.7 ps on IHP, both at
-the slow corner in mode ``func``; after the strap register it is 20.2 ps on ASAP7 (asap7-route-10) and 78.9 ps on
-IHP (ihp-route-10), and ASAP7 hold at FF is 2.6 ps. In release 1.0 the ASAP7 path runs from the ``instance_id`` port,
-with its 400 ps input budget, through the configuration address compare into the enables of tap-bank clock
-gates; with the strap registered it starts at the register, and the worst ASAP7 path is between registers. The IHP
-path is between registers and carries the CORDIC's cosine across the die into the derotator. A
-top that times the block flat from the hand-off netlist and SPEF has only that margin for larger derates or
-uncertainty than the block's constraints.
+The block's own setup margin at sign-off is small in release 1.1: 16.4 ps on ASAP7, between two stages of the
+CORDIC, and 78.9 ps on IHP, on the CORDIC's cosine across the die into the derotator, both at the slow corner in
+mode ``func``. ASAP7 hold at FF is 5.3 ps, on ``scan_in[1]`` into a sample-buffer register. In release 1.0 the
+worst ASAP7 path (3.95 ps) ran from the ``instance_id`` port through the configuration address compare into the
+enables of tap-bank clock gates; with the strap registered it starts at the register (+222.2 ps in
+asap7-route-10). A top that times the block flat from the hand-off netlist and SPEF has only that margin for
+larger derates or uncertainty than the block's constraints.
+
+The clock tree's nets carry a non-default rule of 36 nm spacing on ASAP7 in the database, but the routed clock
+wires do not all keep it: the router read 357 places where a clock net sits 27 nm from the M2 rails or from a
+neighbour (asap7-route-9, probe of the asap7-route-10 record), and the ECO stage routes the nets that it
+changes at the kit's spacing. The extracted parasitics in the views are those of the wires as routed.
 
 The ASAP7 views of mode ``shift`` need the corrected sequential Liberty described under Test. The block's power
 leaves out glitches, and its drop was computed with every supply pin held at the ideal supply, as described

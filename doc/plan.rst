@@ -469,8 +469,8 @@ tap count comes from a placement of that size with the same flow and a computed 
    * - ASAP7
      - 45,000
      - 29,036 placed in asap7-place-3 (32,377 synthesized)
-     - 39,618 placed in asap7-route-10 (45,970 synthesized); 45,353 in release 1.0 (49,064) before the
-       constants were folded
+     - 39,267 placed in release-1.1 (45,722 synthesized); 39,618 in asap7-route-10 (45,970); 45,353 in
+       release 1.0 (49,064) before the constants were folded
      - 12
    * - IHP
      - 29,000
@@ -496,9 +496,15 @@ first full build and on ASAP7 since release 1.0; with every module kept and noth
 netlist had 38,944 cells and 10,335 tie cells once placed (ihp-place-9), and the ASAP7 netlist kept 10.7% of its
 synthesized cell area on constant inputs (release 1.0). On both kits the stitch stage, after
 global placement, shares one tie cell among the tied pins of a square (25 um on IHP, 4 um on ASAP7), up to 8
-pins. IHP has 4,880 tied pins and 1,179 tie cells, ASAP7 442 tie cells after folding (1,161 for 6,928 tied pins in
+pins. IHP has 1,193 tie cells (release-1.1), ASAP7 443 after folding (release-1.1; 1,161 for 6,928 tied pins in
 release 1.0), where one tie cell a pin gave
 10,335 (ihp-place-9) and 6,928 (asap7-route-5).
+
+Folding cuts module outputs that no reader uses from the registers that drive them. ASAP7 synthesis therefore
+runs ORFS's script through flow/scripts/synth_named.tcl, which splits every register to single bits and names
+it after its output before the folding, so that each register keeps its RTL name and the sign-off RTL check
+proves every one against the RTL. Without it, ten bits of control's ``word_stage`` shift register had
+generated names in asap7-route-10, and 667 compare points of the check rested on random runs.
 
 On ASAP7 the scan chains also take the flops of each gated clock branch in one run. Neighbours on different
 branches see the skew between the branches, which ASAP7's short clock-to-output at the fast corner turns into
@@ -512,50 +518,50 @@ The placed cells of each final database by class (``make cell_classes``):
    :header-rows: 1
 
    * - Class
-     - ASAP7 (asap7-route-10)
-     - IHP (release-1.0)
+     - ASAP7 (release-1.1)
+     - IHP (release-1.1)
    * - logic
-     - 33,072 (4,184.5 um2)
-     - 24,090 (277,427.2 um2)
+     - 32,802 (4,157.6 um2)
+     - 24,087 (277,552.4 um2)
    * - scan flops
      - 3,445 (1,256.4 um2)
-     - 2,470 (156,862.1 um2)
+     - 2,474 (157,112.5 um2)
    * - clock gates
      - 96 (27.1 um2)
      - 75 (2,313.4 um2)
    * - tie cells
-     - 442 (19.3 um2)
-     - 1,179 (8,556.7 um2)
+     - 443 (19.4 um2)
+     - 1,193 (8,658.3 um2)
    * - port buffers
-     - 161 (11.9 um2)
-     - 159 (1,161.2 um2)
+     - 160 (11.7 um2)
+     - 159 (1,154.0 um2)
    * - placement buffers
-     - 699 (58.8 um2)
-     - 2,137 (16,179.0 um2)
+     - 798 (70.4 um2)
+     - 2,554 (19,486.7 um2)
    * - electrical repair
-     - 121 (39.6 um2)
-     - 533 (3,998.9 um2)
+     - 5 (1.6 um2)
+     - 87 (635.0 um2)
    * - setup repair
-     - 26 (4.5 um2)
-     - 60 (471.7 um2)
+     - none
+     - 73 (555.2 um2)
    * - hold buffers
-     - 615 (44.8 um2)
-     - 56 (914.5 um2)
+     - 561 (40.9 um2)
+     - 69 (1,126.7 um2)
    * - clock buffers
-     - 515 (135.2 um2)
-     - 668 (28,732.8 um2)
+     - 520 (136.5 um2)
+     - 701 (29,685.4 um2)
    * - clock balance buffers
-     - 157 (11.4 um2)
-     - 87 (789.3 um2)
+     - 172 (12.5 um2)
+     - 74 (671.3 um2)
    * - clock dummy loads
-     - 269 (24.3 um2)
-     - 111 (613.3 um2)
+     - 265 (24.3 um2)
+     - 115 (689.5 um2)
    * - clock gate drivers
      - none
      - 75 (1,769.0 um2)
    * - antenna diodes
      - none
-     - 9 (49.0 um2)
+     - 7 (38.1 um2)
    * - taps
      - 625 (18.2 um2)
      - none
@@ -563,11 +569,11 @@ The placed cells of each final database by class (``make cell_classes``):
      - 496 (14.5 um2)
      - none
    * - decaps
-     - 19,131 (2,663.9 um2)
+     - 19,366 (2,729.0 um2)
      - none
    * - fillers
-     - 27,778 (608.4 um2)
-     - 38,039 (264,372.6 um2)
+     - 27,386 (602.7 um2)
+     - 37,760 (262,763.2 um2)
 
 Repair, placement and port buffers are named by the resizer; clock cells by the tree stage. Physical cells
 (taps, end caps, fillers and decaps) are counted apart and left out of the placed count.
@@ -611,22 +617,25 @@ core differs or the utilization at the floorplan drifts more than one point from
      - 5,571.1 um2
      - 136.242 x 66.960 um at (0.972, 1.080)
      - 138.240 x 69.120 um
-     - 5,817.8 um2 (asap7-route-10)
-     - 64.1%
+     - 5,758.4 um2 (release-1.1)
+     - 63.5%
    * - IHP
      - ihp-place-10 (TAPS = 6)
      - 473,781.6 um2
      - 1,240.320 x 616.140 um at (11.520, 7.560)
      - 1,262.520 x 631.260 um
-     - 499,838.2 um2 (release-1.0)
-     - 65.4%
+     - 501,447.5 um2 (release-1.1)
+     - 65.6%
 
-Utilization at the outline is 61.43% (ASAP7, asap7-route-10) and 62.00% (IHP, release-1.0) by the floorplan check.
+Utilization at the outline is 61.13% (ASAP7) and 62.04% (IHP) by the floorplan check of release-1.1, which counts
+the tap cells; the ASAP7 cell area at the floorplan without them is 5,544.2 um2 (60.77%) in release-1.1, where
+the outline was frozen from asap7-route-10's 5,571.1 um2 (61.07%, check 61.43%). The register naming of
+release 1.1 left 26.9 um2 less at the floorplan.
 The ASAP7 outline was refrozen after release 1.0 for the folded netlist: at 2:1 the die height steps by 1.08 um
 (rows of 0.27 um, and at twice the width sites of 0.054 um and M5 tracks of 0.048 um), and 69.12 um gives
 61.07% of the core at the floorplan's cell area, the grid point nearest 62% (68.04 um gives 63.07%). Release 1.0
-has the outline 149.040 x 74.520 um (core 147.042 x 72.360 um), frozen from asap7-route-4 at 6,598.0 um2, which
-the locked die-area goal still holds.
+has the outline 149.040 x 74.520 um (core 147.042 x 72.360 um), frozen from asap7-route-4 at 6,598.0 um2. The
+locked die-area goal holds the refrozen outline since release 1.1.
 The clock tree and the repair buffers add the rest up to the final figures. The floorplan counts one tie cell
 for each tied pin, as the placer needs them; the stitch stage shares them afterwards.
 

@@ -393,6 +393,32 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 501,448
      - 65.6%
+   * - release-1.1 (``xpic_asap7``)
+     - 202bb19 built in a clean clone from synthesis, released as a42fb7b
+     - GDS, sign-off and ``--release`` (pass)
+     - +0.0164
+     - 0
+     - +0.0053
+     - 0
+     - 0
+     - 5,758
+     - 63.5%
+   * - release-1.1 (``xpic_ihp``)
+     - 202bb19 built in a clean clone from synthesis, released as a42fb7b
+     - GDS, sign-off and ``--release`` (pass)
+     - +0.0789
+     - 0
+     - +0.0454
+     - 0
+     - 0
+     - 501,448
+     - 65.6%
+
+Release 1.1 is the run release-1.1: both levels from synthesis in one clean clone of commit 202bb19, which names
+the ASAP7 registers in synthesis so that the RTL check proves every compare point, with the refrozen ASAP7
+outline locked. Both ``signoff run --release`` pass at a42fb7b, which adds the ASAP7 record to runs/signoff.csv
+(record in the folder release-1.1). The IHP figures equal ihp-route-10; the ASAP7 layout differs from
+asap7-route-10 with the netlist.
 
 Release 1.0 is the run release-1.0: both levels from synthesis in one clean clone of commit 71827d7, both
 ``signoff run --release`` passing, every figure equal to asap7-route-9 and ihp-route-8 (record in the folder
@@ -402,9 +428,8 @@ every stage figure up to the ECO stage, and ihp-route-8 equals ihp-route-6 in ev
 record of ihp-route-7 to 9 is in the folder ihp-route-9.
 
 After the release, asap7-route-10 and ihp-route-10 rebuilt both levels for the ASAP7 area recovery (constants
-folded, outline refrozen at 138.240 x 69.120 um, ``instance_id`` registered, ECO routing fixed). They are not
-released: the locked ASAP7 die-area goal is still the release-1.0 outline, and runs/signoff.csv now holds their
-figures.
+folded, outline refrozen at 138.240 x 69.120 um, ``instance_id`` registered, ECO routing fixed). They were not
+released, since the locked ASAP7 die-area goal was then still the release-1.0 outline; release 1.1 followed.
 
 Runs marked 'working tree' were made from states that were never committed as such. The first three have no
 record. ihp-place-9 to 12 and asap7-place-3 are at TAPS = 6 unless marked, with the floorplan's cell area
