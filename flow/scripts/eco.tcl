@@ -97,16 +97,24 @@ if {[dict size $slow_clock_drivers]} {
   lappend failing "clock slew over $::env(ECO_CLOCK_SLEW_NS) ns behind [join [dict keys $slow_clock_drivers] {, }]"
 }
 
+# the filled database as this stage's result; Tcl's file copy keeps the source's time stamp cut to whole
+# seconds, which left 6_2_eco.odb older than 6_1_fill.odb for make, so the copy is touched
+proc copy_fill {} {
+  set target $::env(BUILD_DIR)/6_2_eco.odb
+  file copy -force $::env(BUILD_DIR)/6_1_fill.odb $target
+  exec touch $target
+}
+
 if {![llength $failing]} {
   utl::info FLW 621 "no setup miss inside the margin, no hold, slew or capacitance violation and no clock slew over the limit at the extracted\
     parasitics, nothing to change"
-  file copy -force $::env(BUILD_DIR)/6_1_fill.odb $::env(BUILD_DIR)/6_2_eco.odb
+  copy_fill
   exit
 }
 utl::info FLW 622 "repairing [join $failing {; }] at the extracted parasitics"
 
 # the unrepaired database stands if the repair below fails
-file copy -force $::env(BUILD_DIR)/6_1_fill.odb $::env(BUILD_DIR)/6_2_eco.odb
+copy_fill
 
 # cells as they stand, to find those that the repair adds, resizes or moves
 set before {}
