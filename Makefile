@@ -139,6 +139,16 @@ REPORT_CORNER ?= slow
 report:
 	MODE=$(MODE) STAGE=$(STAGE) TIMING_CORNER=$(REPORT_CORNER) $(OPENROAD) $(or $(SCRIPT),flow/scripts/report.tcl) 2>&1 | tee $(BUILD)/$(STAGE)_$(MODE)_$(REPORT_CORNER).log
 
+# router probe: a routed database loaded into the detailed router with nothing changed, its non-default rules on
+# (PROBE_NDR=keep) or off (drop); the markers of its first iteration, counted by rule, layer and shape kind
+PROBE_NDR ?= keep
+PROBE_OUT ?= $(BUILD)/probe_$(CHECK_STAGE)_$(PROBE_NDR)
+.PHONY: route_probe
+route_probe:
+	PROBE_DB=$(BUILD)/$(CHECK_STAGE).odb PROBE_OUT=$(PROBE_OUT) PROBE_NDR=$(PROBE_NDR) \
+	  $(OPENROAD) flow/scripts/route_probe.tcl > $(PROBE_OUT).log 2>&1; status=$$?; \
+	  grep -E "^PROBE|FLW-065|ERROR" $(PROBE_OUT).log; exit $$status
+
 # picture of a database, no display needed
 image: $(BUILD)/$(STAGE).odb
 	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(OPENROAD) flow/scripts/image.tcl

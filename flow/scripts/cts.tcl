@@ -49,6 +49,39 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -balance_levels -repair_clock_nets
 
+# trunk rules on the clock layers only
+# The tree builder gives its upper nets twice the kit's spacing on every layer. Below the clock layers their
+# wires are only the stubs down to the cells' pins, beside the rails and the pins of the neighbours, where the
+# router can't keep that spacing: asap7-route-9 read back 357 markers there. The stubs keep the kit's rules.
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+lassign [split $::env(CLOCK_ROUTING_LAYERS) -] bottom top
+set clock_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  if {[$layer getName] eq $bottom || [llength $clock_layers]} {
+    lappend clock_layers [$layer getName]
+  }
+  if {[$layer getName] eq $top} break
+}
+set rules 0
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [$tech getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer getName] in $clock_layers} continue
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing 0
+  }
+  incr rules
+}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr trunk_nets
+  }
+}
+utl::info FLW 617 "$trunk_nets trunk nets under $rules non-default rules, held on [join $clock_layers {, }] alone"
+
 # the kit's fanout limit binds clock nets too, but where a branch's trunk needs no repeater the tree builder
 # hangs up to 16 leaf buffers on one net (ihp-route-4): their loads are split, west to east, under new buffers
 if {[info exists ::env(CTS_MAX_FANOUT)]} {

@@ -222,25 +222,18 @@ if {[catch {
   utl::info FLW 623 "[dict size $nets] nets routed again"
   global_route -end_incremental
 
-  # The router reads the routed wires back from the database and checks the clock nets against the tree's
-  # non-default rules (36 nm spacing on M2 on ASAP7, twice the kit's), which the first detailed route did not
-  # hold at every clock pin: read back with nothing changed, the filled layout of asap7-route-9 showed 357 metal
-  # spacing markers (clock wires 27 nm from the M2 rails and from their neighbours), where that route had
-  # ended with none and sign-off's DRC of the GDS finds none. The router then worked around those markers in
-  # its later iterations, lost an access point on a pin that no repair had touched (DRT-1231) and left them
-  # all. The rules come off before routing: the routed clock wires keep their shapes, and what is routed here
-  # takes the kit's rules, which sign-off checks.
+  # the clock trunks keep their rules: the incremental route checks them as the first route did
   set ndr_nets 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
       incr ndr_nets
     }
   }
-  utl::info FLW 633 "non-default rules taken off $ndr_nets clock nets ahead of the incremental detailed route"
+  utl::info FLW 633 "$ndr_nets clock nets routed under their non-default rules"
 
   # only nets without wires are routed (the router's incremental mode); a pin that still loses its access point
   # (DRT-1231) has its net's wires destroyed too and the route runs again, up to three times, never every net
+  set untouched [wire_signatures $block]
   set routing [list -output_drc $::env(BUILD_DIR)/6_2_eco_drt.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
   for {set round 0} {1} {incr round} {
@@ -256,7 +249,19 @@ if {[catch {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    set untouched [dict remove $untouched [$net getName]]
   }
+
+  # nets that the repair did not touch must keep their wires as routed
+  set rerouted {}
+  dict for {name signature} $untouched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [wire_stream $wire] ne $signature} {
+      lappend rerouted $name
+    }
+  }
+  utl::info FLW 635 "[llength $rerouted] of [dict size $untouched] untouched nets have other wires after the route\
+    [lrange $rerouted 0 9]"
 } message]} {
   utl::warn FLW 624 "repair failed, 6_2_eco.odb stays as filled: $message"
   exit

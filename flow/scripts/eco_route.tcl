@@ -74,3 +74,22 @@ proc limit_violations {} {
   }
   return $drivers
 }
+
+# each routed net's wire as the database encodes it, to find the nets that a route has changed
+proc wire_stream {wire} {
+  set stream {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend stream [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $stream
+}
+
+proc wire_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set signatures [$net getName] [wire_stream [$net getWire]]
+    }
+  }
+  return $signatures
+}
