@@ -127,8 +127,8 @@ own_checks:
 	status=0; \
 	  ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_final.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL)|CHECK" $(BUILD)/check_floorplan_final.log; \
-	  for check in vt_share scan_shift reset_x clock views; do \
-	    $(MAKE) -k KIT=$(KIT) STAGE=6_final $$check > $(BUILD)/own_$$check.log 2>&1 || { status=1; echo "FAIL $$check: see $(BUILD)/own_$$check.log"; }; \
+	  for check in vt_share scan_shift reset_x clock views route_probe; do \
+	    $(MAKE) -k KIT=$(KIT) STAGE=6_final CHECK_STAGE=6_final $$check > $(BUILD)/own_$$check.log 2>&1 || { status=1; echo "FAIL $$check: see $(BUILD)/own_$$check.log"; }; \
 	    tail -n 3 $(BUILD)/own_$$check.log; \
 	  done; exit $$status
 

@@ -87,6 +87,7 @@ if {![file exists $report]} {
 set stream [open $report]
 set markers 0
 set counts {}
+set movable {}
 set unparsed 0
 while {[gets $stream line] >= 0} {
   if {[regexp {^violation type: (.*)$} $line -> rule]} {
@@ -95,7 +96,21 @@ while {[gets $stream line] >= 0} {
     continue
   }
   if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-    set sides [lsort [lmap source [regexp -all -inline {\S+} $sources] {side_kind $block $ndr_nets $source}]]
+    set sources [regexp -all -inline {\S+} $sources]
+    set sides [lsort [lmap source $sources {side_kind $block $ndr_nets $source}]]
+    # a signal or clock net beside a trunk can be routed again around the trunk's rule
+    if {"ndr" in $sides} {
+      foreach source $sources {
+        if {[side_kind $block $ndr_nets $source] in {signal clock}} {
+          set name [string range $source 4 end]
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+          }
+          dict set movable [$net getName] 1
+        }
+      }
+    }
     continue
   }
   if {[regexp {bbox = .* on Layer (\S+)} $line -> layer]} {
@@ -116,6 +131,10 @@ foreach key [lsort [dict keys $counts]] {
 }
 close $summary
 puts [exec cat $::env(PROBE_OUT)/summary.txt]
+set list [open $::env(PROBE_OUT)/nets.txt w]
+puts -nonewline $list [join [dict keys $movable] \n]
+close $list
+utl::info FLW 657 "[dict size $movable] signal and clock nets beside a trunk in the markers, listed in $::env(PROBE_OUT)/nets.txt"
 if {$unparsed || [lsearch -glob [dict keys $counts] *unparsed*] >= 0} {
   utl::error FLW 656 "$unparsed lines of $report not parsed"
 }
