@@ -219,7 +219,7 @@ if {[catch {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 623 "[dict size $nets] nets routed again"
+  utl::info FLW 623 "[dict size $nets] nets routed again: [dict keys $nets]"
   global_route -end_incremental
 
   # the clock trunks keep their rules: the incremental route checks them as the first route did
@@ -256,7 +256,7 @@ if {[catch {
   set rerouted {}
   dict for {name signature} $untouched {
     set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || [wire_stream $wire] ne $signature} {
+    if {$wire eq "NULL" || [wire_geometry $wire] ne $signature} {
       lappend rerouted $name
     }
   }

@@ -75,20 +75,38 @@ proc limit_violations {} {
   return $drivers
 }
 
-# each routed net's wire as the database encodes it, to find the nets that a route has changed
-proc wire_stream {wire} {
-  set stream {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    lappend stream [$wire getOpcode $index] [$wire getData $index]
+# each routed net's segments and vias, in no order: a session that routes again writes the wires of nets that it
+# did not change in another order, and the clock trunks' wires with their rule where it had been left out
+proc wire_geometry {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  set previous {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set previous {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] && $previous ne $point} {
+        lappend items "$layer [lsort [list $previous $point]]"
+      }
+      set previous $point
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend items "[[$decoder getTechVia] getName] $previous"
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend items "[[$decoder getVia] getName] $previous"
+    }
   }
-  return $stream
+  return [lsort -unique $items]
 }
 
 proc wire_signatures {block} {
   set signatures {}
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
-      dict set signatures [$net getName] [wire_stream [$net getWire]]
+      dict set signatures [$net getName] [wire_geometry [$net getWire]]
     }
   }
   return $signatures

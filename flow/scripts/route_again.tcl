@@ -37,7 +37,7 @@ if {$markers} {
 set rerouted {}
 dict for {name signature} $untouched {
   set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [wire_stream $wire] ne $signature} {
+  if {$wire eq "NULL" || [wire_geometry $wire] ne $signature} {
     lappend rerouted $name
   }
 }
