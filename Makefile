@@ -149,6 +149,14 @@ route_probe:
 	  $(OPENROAD) flow/scripts/route_probe.tcl > $(PROBE_OUT).log 2>&1; status=$$?; \
 	  grep -E "^PROBE|FLW-065|ERROR" $(PROBE_OUT).log; exit $$status
 
+# the clock nets of a routed database by layer, with the markers of its router probe (PROBE_OUT)
+.PHONY: clock_picture
+clock_picture:
+	ODB=$(BUILD)/$(CHECK_STAGE).odb WIRES=$(BUILD)/$(CHECK_STAGE)_clock_wires.txt REPORT=$(PROBE_OUT)/drt.rpt \
+	  $(OPENROAD) scripts/clock_wires.tcl 2>&1 | tee $(BUILD)/$(CHECK_STAGE)_clock_wires.log
+	$(PYTHON_EXE) scripts/clock_picture.py $(BUILD)/$(CHECK_STAGE)_clock_wires.txt $(BUILD)/$(CHECK_STAGE)_clock.png \
+	  "$(DESIGN_NAME)_$(KIT) $(RUN_NAME) $(CHECK_STAGE) clock nets"
+
 # picture of a database, no display needed
 image: $(BUILD)/$(STAGE).odb
 	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(OPENROAD) flow/scripts/image.tcl
