@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 A second reading of the plan added three cases (R2-1 to R2-3), and a review of the first signed-off builds
 added DR-9, DR-10 and R3-1 to R3-10, and a review of release 1.0 added R4-1 to R4-3, and a review of the area recovery added R5-1 and R5-2. Each
-finding below has a failing case that was shown, the fix that the specification now carries (R5-2 is still
-open), and the test or run that covers it.
+finding below has a failing case that was shown, the fix that the specification now carries, and the test or
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -245,9 +245,15 @@ open), and the test or run that covers it.
        nets, which sit 27 nm from the M2 rails or from their neighbours, although the first detailed route had
        ended with none. The ECO stage takes the rules off before its incremental route, so a clock net that it
        routes again gets the kit's spacing only. Sign-off times no crosstalk, so none of its checks sees this.
-     - Open. The next change finds where the rule is lost and routes the clock nets to it on both levels.
-     - Listed as a known weakness in the README of release 1.1 with these figures (the probe of the
-       asap7-route-10 record).
+     - The router relaxes a trunk's rule near each pin that it connects and saves those wires without the rule,
+       but reads every wire back under it, so every later session saw markers at the pins (release-1.1: 374 on
+       ASAP7 and 375 on IHP in the filled databases). The trunks now keep their doubled spacing on the clock
+       routing layers alone, and their stubs to the pins take the kit's rules. The route stage reads its result
+       back and routes again a net inside a trunk's rule (one on IHP, at a Metal3 via landing). The ECO stage
+       keeps the rules on.
+     - The router probe of each final database with the rules on, one of the own checks: 0 markers on both
+       levels in release-1.2, and 374 on release-1.1's filled ASAP7 database, where it fails. The records of
+       asap7-route-11 and ihp-route-11 give the probes and the cause.
 
 The budget reviewer's estimate of the complex-product stage (Booth tree and a 25-bit add in one cycle at the
 ASAP7 slow corner) was not a fault. The MAC units keep products and accumulators in carry-save form, so that

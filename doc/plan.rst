@@ -686,6 +686,15 @@ late for setup at global route (ihp-route-3); the TAPS = 6 build closes without 
 net has more loads than the kit's fanout limit (8 on IHP), which the tree builder leaves on short trunks, the
 tree stage splits its loads under new buffers before the branches are balanced.
 
+The tree's upper nets, the half of each tree's levels nearest its root as the tree builder chooses them, are
+routed at twice the kit's spacing on the clock routing layers, where the trunks run (M4 to M6 on ASAP7, Metal3
+to Metal5 on IHP). The stubs from those layers down to the cell pins, and the leaf nets, keep the kit's rules,
+because double spacing can't be held beside the rails and the neighbouring pins. The router also relaxes the
+rule within a few track pitches of each pin that it connects and saves those shapes without it, so a later
+routing session reads them under the full rule. The route stage therefore reads its result back and routes
+again every other net that sits inside a trunk's rule there. The router probe of the final database (the
+routed layout loaded into the router with nothing changed) must read no marker.
+
 Scan is full scan with 8 chains, stitched by placement after global placement. The scan ports are declared in
 the RTL, with ``scan_out`` tied low until insertion. ``scan_en`` is not registered, and drives the scan enables
 and the gate test pins directly. Shift runs at 100 MHz (ASAP7) and 50 MHz (IHP).

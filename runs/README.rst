@@ -413,6 +413,63 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 501,448
      - 65.6%
+   * - asap7-route-11
+     - 4fd2bed from 4_cts, on release-1.1's placed database
+     - GDS and router probe (0 markers); no sign-off run
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - ihp-route-11
+     - 4fd2bed from 4_cts, on release-1.1's placed database
+     - GDS and router probe (1 marker); no sign-off run
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - ihp-route-12
+     - ed7b6ac from the route stage, on ihp-route-11's global route
+     - GDS and router probe (0 markers); no sign-off run
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - release-1.2 (``xpic_asap7``)
+     - 6d44453 built in a clean clone from synthesis, released as b9d80e7
+     - GDS, sign-off and ``--release`` (pass), router probe 0 markers
+     - +0.0163
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 5,758
+     - 63.5%
+   * - release-1.2 (``xpic_ihp``)
+     - 6d44453 built in a clean clone from synthesis, released as b9d80e7
+     - GDS, sign-off and ``--release`` (pass), router probe 0 markers
+     - +0.0714
+     - 0
+     - +0.0460
+     - 0
+     - 0
+     - 501,448
+     - 65.6%
+
+Release 1.2 is the run release-1.2: both levels from synthesis in one clean clone of commit 6d44453, which holds
+the clock trunks' non-default rule on the clock routing layers alone and has the route stage read its result
+back, so that the router probe of each final database reads no marker (finding R5-2). Both ``signoff run
+--release`` pass at b9d80e7, which adds both records to runs/signoff.csv (record in the folder release-1.2). The
+trials before it, asap7-route-11 and ihp-route-11 and 12, started from release-1.1's placed databases and have
+no sign-off run; their records give the probe counts and the flow's own figures.
 
 Release 1.1 is the run release-1.1: both levels from synthesis in one clean clone of commit 202bb19, which names
 the ASAP7 registers in synthesis so that the RTL check proves every compare point, with the refrozen ASAP7
