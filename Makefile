@@ -420,4 +420,4 @@ clock: $(foreach corner,$(VIEW_CORNERS),$(call clock_spef,$(corner)))
 	  TIMING_CORNER=$(corner) CLOCK_PORT=$(VIEW_CLOCK) CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) \
 	  CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) $(OPENROAD) scripts/clock_tree.tcl \
 	  > $(BUILD)/clock_$(CLOCK_STAGE)_$(corner).log 2>&1 || status=1; \
-	  grep -E "^(clock |insertion|skew|CLOCK )" $(BUILD)/clock_$(CLOCK_STAGE)_$(corner).log;) exit $$status
+	  grep -E "^(clock |insertion|skew|slew|CLOCK )" $(BUILD)/clock_$(CLOCK_STAGE)_$(corner).log;) exit $$status

@@ -50,6 +50,17 @@ puts [format "insertion   min %8s  max %8s  mean %8s ps   limit %s ps   %s" [ps 
   [ps $insertion_mean] $::env(CLOCK_INSERTION_PS) [lindex $verdict $insertion_pass]]
 puts [format "skew        late %7s  early %7s ps                limit %s ps   %s" [ps $late_skew] [ps $early_skew] \
   $::env(CLOCK_SKEW_PS) [lindex $verdict $skew_pass]]
+# slew at the register clock pins, which sign-off limits at the typical corner alone
+set slew_max 0
+set slew_pin ""
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [sta::time_ui_sta [get_property $pin slew_max]]
+  if {$slew > $slew_max} {
+    set slew_max $slew
+    set slew_pin [get_full_name $pin]
+  }
+}
+puts [format "slew        max %8s ps at %s" [ps $slew_max] $slew_pin]
 foreach {name arrival} [lrange $ranked 0 5] {
   puts "  earliest [ps $arrival] ps  $name"
 }

@@ -99,8 +99,9 @@ The project's own checks (``make own_checks``, part of ``make signoff``) pass on
 Clock figures
 -------------
 
-Late arrivals at the register clock pins with extracted parasitics (scripts/clock_tree.tcl), against
-release-1.1:
+Late arrivals and the largest slew at the register clock pins with the views' extracted parasitics of each
+corner (scripts/clock_tree.tcl, the own clock check, in ps), against release-1.1. The slew column was added to
+the check after the release and read again from each release's final database and views.
 
 .. list-table::
    :header-rows: 1
@@ -109,47 +110,61 @@ release-1.1:
      - Insertion
      - Mean
      - Skew
+     - Slew
      - Insertion, release-1.1
      - Skew, release-1.1
+     - Slew, release-1.1
    * - ``xpic_asap7``, SS
-     - 293.3 ps
-     - 270.5 ps
-     - 39.1 ps
-     - 293.0 ps
-     - 38.8 ps
+     - 293.3
+     - 270.5
+     - 39.1
+     - 36.7
+     - 293.0
+     - 38.8
+     - 37.4
    * - ``xpic_asap7``, TT
-     - 216.0 ps
-     - 196.9 ps
-     - 33.1 ps
-     - 215.7 ps
-     - 32.8 ps
+     - 216.0
+     - 196.9
+     - 33.1
+     - 31.2
+     - 215.7
+     - 32.8
+     - 31.8
    * - ``xpic_asap7``, FF
-     - 174.2 ps
-     - 157.1 ps
-     - 29.9 ps
-     - 173.9 ps
-     - 29.5 ps
+     - 174.2
+     - 157.1
+     - 29.9
+     - 28.9
+     - 173.9
+     - 29.5
+     - 29.6
    * - ``xpic_ihp``, slow
-     - 1,845.5 ps
-     - 1,764.4 ps
-     - 177.6 ps
-     - 1,847.1 ps
-     - 178.8 ps
+     - 1,845.5
+     - 1,764.4
+     - 177.6
+     - 115.7
+     - 1,847.1
+     - 178.8
+     - 115.7
    * - ``xpic_ihp``, typical
-     - 1,169.1 ps
-     - 1,115.3 ps
-     - 118.8 ps
-     - 1,170.7 ps
-     - 120.1 ps
+     - 1,169.1
+     - 1,115.3
+     - 118.8
+     - 73.0
+     - 1,170.7
+     - 120.1
+     - 73.0
    * - ``xpic_ihp``, fast
-     - 787.7 ps
-     - 753.2 ps
-     - 86.3 ps
-     - 789.6 ps
-     - 88.6 ps
+     - 787.7
+     - 753.2
+     - 86.3
+     - 48.4
+     - 789.6
+     - 88.6
+     - 48.4
 
-The clock slew at the registers at the typical corner (sign-off) is 31.1 ps on ASAP7 (31.8 ps in release-1.1)
-and 73.0 ps on IHP (unchanged).
+Sign-off's clock slew at the registers, at the typical corner, is 31.1 ps on ASAP7 (31.8 ps in release-1.1)
+and 73.0 ps on IHP (unchanged), against 60 ps and 150 ps.
 
 Figures
 -------
