@@ -34,7 +34,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	$(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1).log
 endef
 
-.PHONY: FORCE synth scan floorplan pins pdn global_place stitch place cts grt route fill eco final signoff own_checks report image check early picture function ci clean
+.PHONY: FORCE synth scan floorplan pins pdn global_place spares stitch place cts grt route fill eco final signoff own_checks report image check early picture function ci clean
 
 # synthesis by ORFS
 ORFS_WORK = $(BUILD_DIR)/orfs
@@ -59,23 +59,26 @@ $(eval $(call stage,2_2_floorplan,$(BUILD)/2_1_scan.sum,flow/scripts/floorplan.t
 $(eval $(call stage,2_3_pins,$(BUILD)/2_2_floorplan.sum,flow/scripts/pins.tcl))
 $(eval $(call stage,2_4_pdn,$(BUILD)/2_3_pins.sum,flow/scripts/pdn.tcl))
 $(eval $(call stage,3_1_global_place,$(BUILD)/2_4_pdn.sum,flow/scripts/global_place.tcl))
-$(eval $(call stage,3_2_stitch,$(BUILD)/3_1_global_place.sum,flow/scripts/stitch.tcl))
-$(eval $(call stage,3_place,$(BUILD)/3_2_stitch.sum,flow/scripts/place.tcl))
+$(eval $(call stage,3_2_spares,$(BUILD)/3_1_global_place.sum,flow/scripts/spares.tcl))
+$(eval $(call stage,3_3_stitch,$(BUILD)/3_2_spares.sum,flow/scripts/stitch.tcl))
+$(eval $(call stage,3_place,$(BUILD)/3_3_stitch.sum,flow/scripts/place.tcl))
 
 $(BUILD)/2_1_scan.odb: $(BUILD)/1_synth.odb
 $(BUILD)/2_2_floorplan.odb: $(BUILD)/2_1_scan.odb
 $(BUILD)/2_3_pins.odb: $(BUILD)/2_2_floorplan.odb
 $(BUILD)/2_4_pdn.odb: $(BUILD)/2_3_pins.odb
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_4_pdn.odb
-$(BUILD)/3_2_stitch.odb: $(BUILD)/3_1_global_place.odb
-$(BUILD)/3_place.odb: $(BUILD)/3_2_stitch.odb
+$(BUILD)/3_2_spares.odb: $(BUILD)/3_1_global_place.odb
+$(BUILD)/3_3_stitch.odb: $(BUILD)/3_2_spares.odb
+$(BUILD)/3_place.odb: $(BUILD)/3_3_stitch.odb
 
 scan: $(BUILD)/2_1_scan.odb
 floorplan: $(BUILD)/2_2_floorplan.odb
 pins: $(BUILD)/2_3_pins.odb
 pdn: $(BUILD)/2_4_pdn.odb
 global_place: $(BUILD)/3_1_global_place.odb
-stitch: $(BUILD)/3_2_stitch.odb
+spares: $(BUILD)/3_2_spares.odb
+stitch: $(BUILD)/3_3_stitch.odb
 place: $(BUILD)/3_place.odb
 
 # clock tree, routing and the final views

@@ -24,7 +24,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # classes in report order
 set classes {
-  logic "scan flops" "plain flops" latches "clock gates" "tie cells"
+  logic "scan flops" "plain flops" latches "clock gates" "tie cells" "spare pool"
   "port buffers" "placement buffers" "electrical repair" "setup repair" "hold buffers"
   "clock buffers" "clock balance buffers" "clock dummy loads" "clock gate drivers"
   "antenna diodes" taps endcaps decaps fillers
@@ -152,6 +152,10 @@ proc classify {inst} {
     }
   }
 
+  # the spare pool (flow/scripts/spares.tcl): its cells and tie cells, by name
+  if {[string match spare_* $name]} {
+    return "spare pool"
+  }
   set kind [master_kind $master]
   set inserted [expr {[$inst getSourceType] eq "TIMING"}]
   set leaf [leaf_name $inst]

@@ -29,15 +29,53 @@ set used 0.0
 foreach inst [$block getInsts] {
   set used [expr {$used + [area_of $inst]}]
 }
-set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
-check utilization [expr {abs($utilization - [dict get $targets utilization]) <= 1.0}] \
-  [format "%.2f%% of the core at the outline, target %s%%" $utilization [dict get $targets utilization]]
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {100 * $used / $core_area}]
 
 # the placed design
 odb::dbDatabase_destroy $floorplan
 read_db $placed
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# the spare pool, which the floorplan database does not hold: the spare_* cells and every tie cell that drives
+# one of their inputs, from the placed database; the utilization at the outline counts it
+set pool_cells {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match $::env(TIE_CELLS) [[$inst getMaster] getName]]} {
+    lappend pool_cells $inst
+  }
+}
+set pool_ties [dict create]
+foreach inst $pool_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match $::env(TIE_CELLS) [[[$driver getInst] getMaster] getName]]} {
+        dict set pool_ties [$driver getInst] 1
+      }
+    }
+  }
+}
+set pool_area 0.0
+foreach inst [concat $pool_cells [dict keys $pool_ties]] {
+  set pool_area [expr {$pool_area + [area_of $inst]}]
+}
+set pool_point [expr {100 * $pool_area / $core_area}]
+set with_pool [expr {$utilization + $pool_point}]
+check utilization [expr {abs($with_pool - [dict get $targets utilization]) <= 1.0}] \
+  [format "%.2f%% of the core at the outline with the spare pool (%.2f%% without), target %s%%" \
+  $with_pool $utilization [dict get $targets utilization]]
+set placed_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    incr placed_cells
+  }
+}
+puts [format "INFO spare pool: %d spare cells and %d tie cells, %.3f um2, %.2f point of the core;\
+ %d of %d placed cells (%.2f%%), %d without the pool" [llength $pool_cells] [dict size $pool_ties] \
+  [expr {$pool_area / $dbu / $dbu}] $pool_point [llength $pool_cells] $placed_cells \
+  [expr {100.0 * [llength $pool_cells] / max(1, $placed_cells)}] [expr {$placed_cells - [llength $pool_cells] - [dict size $pool_ties]}]]
 set die [$block getDieArea]
 set width [$die dx]
 set height [$die dy]
@@ -232,6 +270,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     lassign [follow $net $port] kind next
     if {$kind eq "flop"} {
       incr length
+      set on_chain($next) $chain
       set net [[$next findITerm $scan_out_pin] getNet]
     } elseif {$kind eq "port"} {
       set ends 1
@@ -250,6 +289,107 @@ set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::
 check scan_chains [expr {[llength $lengths] == [dict get $targets chains] && ![llength $broken] && $on_chains == $scan_flops && $spread <= 1}] \
   "[llength $lengths] chains of [join $lengths /] flops, $on_chains of $scan_flops scan flops[expr {[llength $broken] ? ", [join $broken {, }]" : ""}]"
 check scan_enable [expr {$unenabled == 0}] "$unenabled scan flops without scan enable"
+
+# the spare pool: islands and cells by type against SPARE_GRID and SPARE_CELLS; every data input on a tie
+# cell of its level; no gate output loaded; every spare flop on a chain, its output read only by the next
+# scan input (or the hold and repair buffers on that hop); gates dont_touch and flops free
+lassign $::env(SPARE_GRID) columns rows
+set islands [dict create]
+foreach inst $pool_cells {
+  if {![regexp {^spare_([0-9]+)_(.+)_[0-9]+$} [$inst getName] -> island kind]} {
+    lappend misnamed [$inst getName]
+    continue
+  }
+  dict set islands $island $kind [expr {[dict exists $islands $island $kind] ? [dict get $islands $island $kind] + 1 : 1}]
+}
+set wrong_islands {}
+set per_island [dict create]
+foreach {kind count pattern} $::env(SPARE_CELLS) {
+  dict set per_island $kind $count
+}
+dict for {island kinds} $islands {
+  if {[lsort -stride 2 -index 0 $kinds] ne [lsort -stride 2 -index 0 $per_island]} {
+    lappend wrong_islands "island $island holds [join [lmap {k n} $kinds {expr {"$n $k"}}] {, }]"
+  }
+}
+if {[info exists misnamed]} {
+  lappend wrong_islands "[llength $misnamed] misnamed: [join [lrange $misnamed 0 4] {, }]"
+}
+set expected [expr {$columns * $rows}]
+check spare_islands [expr {[dict size $islands] == $expected && ![llength $wrong_islands]}] \
+  [expr {[llength $wrong_islands] ? "[dict size $islands] islands of $expected; [join [lrange $wrong_islands 0 4] {; }]" \
+    : "$expected islands of [join [lmap {k n} $per_island {expr {"$n $k"}}] {, }]"}]
+set pool_limit [expr {[info exists ::env(SPARE_POINT_LIMIT)] ? $::env(SPARE_POINT_LIMIT) : 0.7}]
+check spare_area [expr {$pool_point <= $pool_limit}] \
+  [format "the pool and its tie cells take %.2f point of the core, at most %s" $pool_point $pool_limit]
+
+set untied {}
+set loaded {}
+set off_chain {}
+set touch {}
+set high_pins [expr {[info exists ::env(SPARE_TIE_HIGH)] ? $::env(SPARE_TIE_HIGH) : {}}]
+foreach inst $pool_cells {
+  set name [$inst getName]
+  set flop [expr {[$inst findITerm $scan_enable_pin] ne "NULL"}]
+  if {$flop == [$inst isDoNotTouch]} {
+    lappend touch "$name [expr {$flop ? "dont_touch" : "free"}]"
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$flop && $pin in [list $scan_in_pin $scan_enable_pin $::env(SCAN_CLOCK_PIN)]} continue
+      set level [expr {$pin in $high_pins ? "HI" : "LO"}]
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+          set master [[[$driver getInst] getMaster] getName]
+          if {[$driver isOutputSignal] && [string match $::env(TIE_CELLS) $master] && [string match -nocase *$level* $master]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend untied "$name/$pin"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      if {!$flop && ([llength $loads] || [llength [$net getBTerms]])} {
+        lappend loaded "$name/$pin"
+      }
+      # a spare flop's output feeds the next scan input, directly or through one-input cells on the hop
+      foreach load $loads {
+        set cell [$load getInst]
+        set inputs [llength [lmap it [$cell getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}]]
+        if {$flop && [[$load getMTerm] getName] ne $scan_in_pin && ($inputs != 1 || [string match spare_* [$cell getName]])} {
+          lappend loaded "$name/$pin"
+        }
+      }
+    }
+  }
+  if {$flop && ![info exists on_chain($inst)]} {
+    lappend off_chain $name
+  }
+}
+foreach tie [dict keys $pool_ties] {
+  if {![$tie isDoNotTouch]} {
+    lappend touch "[$tie getName] free"
+  }
+}
+check spare_ties [expr {![llength $untied]}] \
+  [expr {[llength $untied] ? "[llength $untied] data inputs without their tie cell: [join [lrange $untied 0 9] {, }]" \
+    : "every spare data input on a tie cell of its level"}]
+check spare_outputs [expr {![llength $loaded]}] \
+  [expr {[llength $loaded] ? "[llength $loaded] spare outputs loaded: [join [lrange $loaded 0 9] {, }]" \
+    : "every spare gate output open, every spare flop output on its scan hop"}]
+set spare_flops [llength [lmap inst $pool_cells {expr {[$inst findITerm $scan_enable_pin] ne "NULL" ? $inst : [continue]}}]]
+check spare_chains [expr {![llength $off_chain] && $spare_flops}] \
+  [expr {[llength $off_chain] ? "[llength $off_chain] spare flops off the chains: [join [lrange $off_chain 0 9] {, }]" \
+    : "$spare_flops spare flops, each on a chain"}]
+check spare_dont_touch [expr {![llength $touch]}] \
+  [expr {[llength $touch] ? "[join [lrange $touch 0 9] {, }]" : "spare gates and tie cells dont_touch, spare flops free"}]
+puts "INFO spare pool by cell type: [join [lmap {k n} $per_island {expr {"$k [expr {$n * [dict size $islands]}]"}}] {, }],\
+ tie cells [dict size $pool_ties]"
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures"

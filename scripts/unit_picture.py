@@ -15,6 +15,7 @@ NEUTRAL = {
     "port, repair and hold buffers": ("#8c8c8c", {"port_buffers", "placement_buffers", "electrical_repair",
                                                   "setup_repair", "hold_buffers"}),
     "tie cells": ("#c4c4c4", {"tie_cells"}),
+    "spare pool": ("#000000", {"spare_pool"}),
     "taps, endcaps and diodes": ("#e4e4e4", {"taps", "endcaps", "antenna_diodes"}),
 }
 NOT_DRAWN = {"decaps", "fillers"}
@@ -177,6 +178,21 @@ for box, width in ((die, 2 * pixel), (core, pixel)):
                  db.DBox(box.right - width, box.bottom, box.right, box.top)):
         outline.insert(edge)
 
+# the spare pool's islands, framed and numbered
+islands = {}
+for box, cell_class, name in cells:
+    island = re.match(r"spare_(\d+)_", name)
+    if cell_class == "spare_pool" and island:
+        islands[island.group(1)] = islands.get(island.group(1), db.DBox()) + box
+for number, box in sorted(islands.items()):
+    frame = box.enlarged(6 * pixel, 6 * pixel)
+    for edge in (db.DBox(frame.left, frame.bottom, frame.right, frame.bottom + 2 * pixel),
+                 db.DBox(frame.left, frame.top - 2 * pixel, frame.right, frame.top),
+                 db.DBox(frame.left, frame.bottom, frame.left + 2 * pixel, frame.top),
+                 db.DBox(frame.right - 2 * pixel, frame.bottom, frame.right, frame.top)):
+        outline.insert(edge)
+    text(outline, number, frame.right + 2 * pixel, frame.top, 12 * pixel)
+
 mark = 10 * pixel
 half = 2 * pixel
 pin_layers = {label: layer(colour) for label, colour, _ in PIN_GROUPS}
@@ -228,4 +244,4 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.save_image_with_options(png_file, WIDTH_PX, height_px, 0, 1, 0, canvas, False)
 print(f"unit picture {png_file}: {sum(len(boxes) for boxes in categories.values())} cells in {len(legend)} groups, "
-      f"{len(pins)} pins, {lanes} lanes")
+      f"{len(pins)} pins, {lanes} lanes, {len(islands)} spare islands")

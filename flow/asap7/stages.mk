@@ -48,6 +48,17 @@ export PLACE_DENSITY = 0.70
 export HOT_SPOT_INSTANCES = *sample_buffer* *tap_bank*
 export HOT_SPOT_PADDING = 1
 
+# spare pool (flow/scripts/spares.tcl): islands on a grid of columns x rows over the core, each with these cells
+# (name, count, master pattern; the master is the one of the pattern that the placed logic uses most), pins
+# tied high, rows each island fills, and the largest share of hot-spot cell area around an island
+export SPARE_GRID = 7 4
+export SPARE_CELLS = flop 2 SDFHx*_ASAP7_75t_* nand2 2 NAND2x*_ASAP7_75t_* nor2 2 NOR2x*_ASAP7_75t_* \
+  and2 2 AND2x*_ASAP7_75t_* or2 1 OR2x*_ASAP7_75t_* inv 2 INVx*_ASAP7_75t_* aoi22 1 AOI22x*_ASAP7_75t_* \
+  oai22 1 OAI22x*_ASAP7_75t_* ao22 1 AO22x*_ASAP7_75t_* buf 1 BUFx*_ASAP7_75t_*
+export SPARE_TIE_HIGH = 
+export SPARE_ROWS = 3
+export SPARE_HOT_SHARE = 0.2
+
 # scan stitching: columns of each chain's serpentine (even), tie cells that scan_out loses
 export SCAN_COLUMNS = 6
 export TIE_CELLS = TIE*

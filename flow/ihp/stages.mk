@@ -39,6 +39,17 @@ export PLACE_DENSITY = 0.70
 export HOT_SPOT_INSTANCES = *sample_buffer* *tap_bank*
 export HOT_SPOT_PADDING = 1
 
+# spare pool (flow/scripts/spares.tcl): islands on a grid of columns x rows over the core, each with these cells
+# (name, count, master pattern; the master is the one of the pattern that the placed logic uses most), pins
+# tied high, rows each island fills, and the largest share of hot-spot cell area around an island
+export SPARE_GRID = 6 3
+export SPARE_CELLS = flop 2 sg13g2_sdfrbpq_* nand2 2 sg13g2_nand2_* nor2 2 sg13g2_nor2_* and2 2 sg13g2_and2_* \
+  or2 1 sg13g2_or2_* inv 2 sg13g2_inv_* aoi22 1 sg13g2_a22oi_* oai21 1 sg13g2_o21ai_* mux2 1 sg13g2_mux2_* \
+  buf 1 sg13g2_buf_*
+export SPARE_TIE_HIGH = RESET_B
+export SPARE_ROWS = 3
+export SPARE_HOT_SHARE = 0.2
+
 # scan stitching: columns of each chain's serpentine (even), tie cells that scan_out loses
 export SCAN_COLUMNS = 6
 export TIE_CELLS = sg13g2_tie*

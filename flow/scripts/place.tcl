@@ -1,5 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
-load_design 3_2_stitch.odb
+load_design 3_3_stitch.odb
 
 # port buffers, electrical repair and setup repair at the placed wire estimates
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
-load_design 3_1_global_place.odb
+load_design 3_2_spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -114,13 +114,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $listing
 
 # tie cells: the floorplan gives each tied pin its own, which the placer puts beside its load; loads in
-# one square of TIE_DISTANCE now share one, up to TIE_FANOUT of them
+# one square of TIE_DISTANCE now share one, up to TIE_FANOUT of them. The spare pool keeps its own tie cells
+# (spare_*), so that its area and its ties stay apart from the logic's
 set distance [expr {$::env(TIE_DISTANCE) * $dbu}]
 set groups [dict create]
 set ties 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match $::env(TIE_CELLS) $master]} continue
+  if {![string match $::env(TIE_CELLS) $master] || [string match spare_* [$inst getName]]} continue
   incr ties
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -160,4 +161,4 @@ dict for {key loads} $groups {
 }
 utl::info FLW 403 "tie cells: $ties before sharing, $kept after"
 
-save_design 3_2_stitch.odb
+save_design 3_3_stitch.odb
