@@ -140,7 +140,7 @@ MODE ?= func
 STAGE ?= 3_place
 REPORT_CORNER ?= slow
 report:
-	MODE=$(MODE) STAGE=$(STAGE) TIMING_CORNER=$(REPORT_CORNER) $(OPENROAD) $(or $(SCRIPT),flow/scripts/report.tcl) 2>&1 | tee $(BUILD)/$(STAGE)_$(MODE)_$(REPORT_CORNER).log
+	MODE=$(MODE) STAGE=$(STAGE) TIMING_CORNER="$(REPORT_CORNER)" $(OPENROAD) $(or $(SCRIPT),flow/scripts/report.tcl) 2>&1 | tee $(BUILD)/$(STAGE)_$(MODE)_$(REPORT_CORNER).log
 
 # router probe: a routed database loaded into the detailed router with nothing changed, its non-default rules on
 # (PROBE_NDR=keep) or off (drop); the markers of its first iteration, counted by rule, layer and shape kind
@@ -167,6 +167,32 @@ image: $(BUILD)/$(STAGE).odb
 # floorplan and scan targets of the placed database
 check: $(BUILD)/3_place.odb
 	ODB=$(BUILD)/3_place.odb STAGES=flow/$(KIT)/stages.mk $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+
+# the floorplan check seen to fail on bad pools made from the placed database (tests/cases/spare_pool_break.tcl):
+# each kind must fail the check, on the line named beside it
+SPARE_BREAKS = large:utilization large:spare_area untied:spare_ties loaded:spare_outputs off_chain:spare_chains
+.PHONY: spare_break
+spare_break: $(BUILD)/3_place.odb
+	status=0; \
+	for kind in $(sort $(foreach item,$(SPARE_BREAKS),$(firstword $(subst :, ,$(item))))); do \
+	  dir=$(BUILD)/spare_break/$$kind; rm -rf $$dir; mkdir -p $$dir; \
+	  ln -s $(abspath $(BUILD))/2_2_floorplan.odb $$dir/2_2_floorplan.odb; \
+	  ODB=$(BUILD)/3_place.odb BROKEN=$$dir/3_place.odb BREAK=$$kind $(OPENROAD) tests/cases/spare_pool_break.tcl \
+	    > $$dir/break.log 2>&1 || { echo "FAIL spare_break $$kind: the bad input was not made, see $$dir/break.log"; status=1; continue; }; \
+	  ODB=$$dir/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $$dir/check.log 2>&1 && \
+	    { echo "FAIL spare_break $$kind: the floorplan check passed"; status=1; }; \
+	  for item in $(SPARE_BREAKS); do \
+	    test "$${item%%:*}" = $$kind || continue; \
+	    line=$$(grep -m1 "^FAIL $${item#*:}:" $$dir/check.log) && echo "ok spare_break $$kind: $$line" || \
+	      { echo "FAIL spare_break $$kind: no FAIL $${item#*:} line in $$dir/check.log"; status=1; }; \
+	  done; \
+	done; exit $$status
+
+# map of the spare pool for an ECO (scripts/spare_map.tcl), from the final database unless STAGE is given
+.PHONY: spare_map
+spare_map:
+	ODB=$(BUILD)/$(CHECK_STAGE).odb RST=doc/generated/spares_$(KIT).rst CSV=doc/generated/spares_$(KIT).csv \
+	  RUN_NAME=$(RUN_NAME) $(OPENROAD) scripts/spare_map.tcl
 
 # picture of the placed layout
 picture: $(BUILD)/3_place.odb
@@ -213,8 +239,8 @@ KIT_MAKE = env $(addprefix -u ,$(KIT_EXPORTS)) $(MAKE)
 # the checks of every landing: function, then both kits placed side by side on their own cores
 ci: function
 	mkdir -p build
-	$(KIT_MAKE) KIT=asap7 THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_ASAP7) place check early > build/ci_asap7.log 2>&1 & asap7=$$!; \
-	$(KIT_MAKE) KIT=ihp THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_IHP) place check early > build/ci_ihp.log 2>&1 & ihp=$$!; \
+	$(KIT_MAKE) KIT=asap7 THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_ASAP7) place check spare_break early > build/ci_asap7.log 2>&1 & asap7=$$!; \
+	$(KIT_MAKE) KIT=ihp THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_IHP) place check spare_break early > build/ci_ihp.log 2>&1 & ihp=$$!; \
 	wait $$asap7; asap7_status=$$?; wait $$ihp; ihp_status=$$?; \
 	grep -hE "^(ok|FAIL) |CHECK|^(PASS|FAIL|ERROR) |SIGNOFF|worst slack|tns max|Design area" build/ci_asap7.log build/ci_ihp.log; \
 	echo "asap7 flow exit $$asap7_status, ihp flow exit $$ihp_status"; \

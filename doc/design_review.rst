@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 A second reading of the plan added three cases (R2-1 to R2-3), and a review of the first signed-off builds
-added DR-9, DR-10 and R3-1 to R3-10, and a review of release 1.0 added R4-1 to R4-3, and a review of the area recovery added R5-1 and R5-2. Each
+added DR-9, DR-10 and R3-1 to R3-10, and a review of release 1.0 added R4-1 to R4-3, and a review of the area recovery added R5-1 and R5-2, and a review of the plan for spare cells and the bypass
+change added R6-1 to R6-4. Each
 finding below has a failing case that was shown, the fix that the specification now carries, and the test or
-run that covers it.
+run that covers it, except R6-3 and R6-4: they concern the bypass change that is to follow release 1.3, which
+is not made yet, so their fix stands in the plan only and no test or run covers them so far.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +256,54 @@ run that covers it.
      - The router probe of each final database with the rules on, one of the own checks: 0 markers on both
        levels in release-1.2, and 374 on release-1.1's filled ASAP7 database, where it fails. The records of
        asap7-route-11 and ihp-route-11 give the probes and the cause.
+   * - R6-1
+     - high
+     - The floorplan check's scan test wants every scan flop on one of the 8 chains. A spare flop left off
+       the chains fails it (3,445 of 3,501 scan flops on ASAP7, 2,474 of 2,510 on IHP). A plain flop would
+       pass, but a spare that later becomes a working register, such as the planned ``bypass`` bit, would then
+       be neither loaded nor observed in shift, and its hold loop would capture an unknown in shift that the
+       bits it gates spread. A change on metal alone cannot add a scan input or a scan enable.
+     - Spare flops are the kit's scan flop (SDFHx1, sdfrbpq_1), created after global placement and before
+       scan stitching, with their scan enable on ``scan_en``, and the stitch stage chains them like every
+       other scan flop. They are left free, not dont_touch, so that the clock tree takes them as sinks.
+     - The floorplan check of release-1.3 (every scan flop on a chain, 8 chains within one flop of each
+       other, and every spare flop on a chain), the scan shift simulation of release-1.3's final netlists, and
+       ``make spare_break``, whose spare flop taken off its chain fails the check (CI, both levels).
+   * - R6-2
+     - medium
+     - The floorplan check reads the floorplan database, which the pool never reaches, so it printed 61.13%
+       (ASAP7) and 62.04% (IHP) whatever the pool. From the kits' LEF the pool with its tie cells takes 0.64
+       point on ASAP7; on IHP, with scan flops, 8 x 4 islands take 1.15 point and would put the outline at
+       63.19%, over the point allowed.
+     - The check adds the area of the ``spare_*`` cells and of the tie cells that drive them, from the placed
+       database, and prints the pool's share on a line of its own; it also fails when the pool exceeds 0.7
+       point. IHP has 6 x 3 islands (0.65 point).
+     - The floorplan check of release-1.3 (61.78% and 62.69% with the pool, 61.13% and 62.04% without), and
+       ``make spare_break``, whose pool of six times its gates fails the utilization and the pool's area while
+       the floorplan database alone still reads the figure without the pool (CI, both levels).
+   * - R6-3
+     - high
+     - The derotated FIR output g is no signal of its own: cycle 12 adds m straight into the unrounded
+       derotation. Forcing g to zero there for a bypass would take about 108 gates, or 28 selects, more than
+       a pool holds, on a cycle-12 path with wires up to 110 um long. No existing clear serves: the output
+       select leaves decision and error on m + g, the sample and tap clears lose data or taps, and the MAC
+       select keeps the products.
+     - The plan makes the bypass at the CORDIC's fold, which under ``bypass`` starts from a zero vector, so
+       sine and cosine are 0 and z = m exactly, with one gate at the LMS start; the patched RTL changes the
+       same registers and gates as the layout change.
+     - Not covered in release 1.3: the bypass change that follows it, which is not made yet, is to carry the
+       bench runs of the patched RTL, the equivalence check of the changed netlist and its timing at sign-off.
+   * - R6-4
+     - medium
+     - The ECO stage's incremental route moved an untouched net in an exercise (1 of 39,058), and the router
+       moves neighbours and clock trunks. No kind of sign-off's ``[frozen]`` table compares wires, so without a
+       layer limit a change could alter every signal mask (10 on ASAP7, 8 on IHP) and still pass.
+     - The plan confines the change's routing to the lowest layers it needs, holds every other net as saved,
+       lists the layers above under ``[frozen]`` so that sign-off proves them unchanged, and runs the router
+       probe on the changed database.
+     - Not covered in release 1.3: the bypass change that follows it, which is not made yet, is to carry the
+       ``[frozen]`` check of each changed level, the stage's count of untouched nets with other wires (0) and
+       the router probe.
 
 The budget reviewer's estimate of the complex-product stage (Booth tree and a 25-bit add in one cycle at the
 ASAP7 slow corner) was not a fault. The MAC units keep products and accumulators in carry-save form, so that

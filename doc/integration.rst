@@ -445,6 +445,33 @@ clock (3,461 registers of release-1.0 at SS). A top that times mode ``shift`` in
 sequential Liberty without that condition, as ``make views`` does for its own sessions. Mode ``func`` and the
 IHP kit are not affected.
 
+Spare pool
+----------
+
+From release 1.3 both macros carry a pool of spare cells in their base layers for changes on metal alone
+(the specification, Spare pool, gives the mix, the grid, the names and the area). Each island holds 15 spare
+cells: 2 scan flops, 2 NAND2, 2 NOR2, 2 AND2, 1 OR2, 2 inverters, 1 AOI22, 1 OAI22 (o21ai on IHP), 1 AO22
+(mux2 on IHP) and 1 buffer, with its own tie cells. Cells are named ``spare_<island>_<function>_<k>``, for
+example ``spare_07_aoi22_0``, and the pool's tie cells ``spare_<island>_tielo_<k>`` and
+``spare_<island>_tiehi_<k>``. Every spare gate input is tied low (IHP's flop ``RESET_B`` high) and every spare
+gate output is open; spare gates and the pool's tie cells are dont_touch. Spare flops are on the ungated clock
+tree and on the scan chains, with their data input tied low: a change that uses one moves only its data input
+and keeps it on its chain.
+
+The tables below give each island's centre and extent in the final database and the units whose cells lie
+around it. doc/generated/spares_asap7.csv and spares_ihp.csv list every cell of the pool with its master, origin
+and orientation. Both are written by ``make spare_map`` from the final database of the release.
+
+ASAP7
+~~~~~
+
+.. include:: generated/spares_asap7.rst
+
+IHP
+~~~
+
+.. include:: generated/spares_ihp.rst
+
 Known limits
 ------------
 

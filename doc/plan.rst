@@ -658,6 +658,114 @@ chain a strip of the flops ordered from west to east in a serpentine. On ASAP7 e
 one gated clock branch in a run. The wire RC of placement and global route is fitted to sign-off's extraction
 of a routed build at each corner (flow/KIT/rc.tcl, written by scripts/rc_fit.py).
 
+Spare pool
+~~~~~~~~~~
+
+From release 1.3 both levels carry a pool of spare cells in their base layers, so that a late change of the
+kind a block like this sees (a fix in control or configuration decoding, a changed select or enable, the
+gating of a few bits at a unit's input) can be made on metal alone. The pool is not sized for any one change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ASAP7
+     - IHP
+   * - Islands (columns x rows), pitch
+     - 28 (7 x 4), 19.46 x 16.74 um
+     - 18 (6 x 3), 206.72 x 205.38 um
+   * - Cells per island
+     - 15, and 4 tie-low cells
+     - 15, and 4 tie-low and 1 tie-high cells
+   * - Spare cells, tie cells
+     - 420, 112
+     - 270, 90
+   * - Area of one island with its tie cells
+     - 2.100 um2
+     - 275.789 um2
+   * - Area of the pool with its tie cells
+     - 58.787 um2, 0.64 point of the core
+     - 4,964.198 um2, 0.65 point of the core
+   * - Utilization at the outline, without and with the pool
+     - 61.13%, 61.78%
+     - 62.04%, 62.69%
+
+Each island holds 2 scan flops, 2 NAND2, 2 NOR2, 2 AND2, 1 OR2, 2 inverters, 1 AOI22, 1 OAI22 (o21ai on IHP,
+which has no OAI22), 1 two-input mux (AO22 on ASAP7, which has no mux) and 1 buffer. Of the masters of each
+function outside the flow's dont-use list, the spare takes the one that the placed logic uses most, so that
+its drive is the common one: on ASAP7 SDFHx1 (LVT), NAND2x1, NOR2x1, AND2x2, OR2x2 (LVT), INVx1, AOI22x1,
+OAI22x1 (LVT), AO22x1 and BUFx2 (LVT), the others RVT; on IHP sdfrbpq_1, nand2_1, nor2_1, and2_1, or2_1,
+inv_1, a22oi_1, o21ai_1, mux2_1 and buf_1. The area of one island, from the kits' LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - ASAP7 (um2)
+     - IHP (um2)
+   * - 2 scan flops
+     - 0.729
+     - 127.008
+   * - 2 NAND2, 2 NOR2, 2 AND2, 1 OR2
+     - 0.613
+     - 56.246
+   * - 2 inverters, 1 buffer
+     - 0.160
+     - 18.144
+   * - AOI22, OAI22 or o21ai, AO22 or mux
+     - 0.423
+     - 38.102
+   * - tie cells
+     - 0.175 (4)
+     - 36.288 (5)
+   * - island
+     - 2.100
+     - 275.789
+
+Times 28 and 18 islands over cores of 9,122.764 um2 and 764,210.765 um2 that gives 0.64 and 0.65 point. With
+8 x 4 islands the IHP pool would take 1.15 point (32 x 275.789 um2), over the 0.7 point allowed, which is
+why IHP has 6 x 3.
+
+The stage flow/scripts/spares.tcl (``3_2_spares``) creates the pool after global placement and before scan
+stitching:
+
+- Names ``spare_<island>_<function>_<k>``, such as ``spare_07_nand2_1``, and the pool's tie cells
+  ``spare_<island>_tielo_<k>`` and ``spare_<island>_tiehi_<k>``. Islands count from the south-west corner,
+  west to east, then south to north.
+- Each island sits at its grid point, the centre of its cell of the grid over the core, unless that point
+  lies in the placed hot spot or a keep-out. Then it takes the nearest point of a lattice of a sixteenth of
+  a pitch that is clear and at least half a pitch in x or y from the islands placed before it. Clear means
+  that the sample buffer and tap bank hold at most 20% of the placed cell area in a window of five eighths
+  of a pitch around the point, and that the island is off placement blockages (none on either level) and
+  a quarter pitch from every signal pin. The straps' via columns down to the rails are kept out only where
+  an island fits between them: on IHP (35.6 um apart and more), not on ASAP7 (2.58 um apart). In release 1.3,
+  9 ASAP7 islands and 7 IHP islands left their grid point; the longest moves, 21.6 um and 226 um, took
+  islands whose grid point lay inside the sample buffer to its edge.
+- The cells of an island fill three rows centred on its point, and the legalizer of the placement stage
+  places them with the logic.
+- Every data input is tied low, and IHP's ``RESET_B`` high, through the pool's own tie cells, up to 8
+  inputs on one, as the stitch stage shares the logic's ties. The stitch stage leaves the pool's ties alone,
+  so that the pool's area stays apart from the logic's. Every output is open.
+- Spare gates and the pool's tie cells are dont_touch. Spare flops are left free, since a dont_touch flop
+  stops the clock tree builder: their clock pin is on ``clk`` before the tree (the ungated tree, with the 4
+  ungated registers of the logic), their scan enable on ``scan_en``, and the stitch stage puts them on the
+  chains like every other scan flop. A change then moves only a spare flop's data input, and a spare flop that
+  becomes a working register stays on its chain, so the block keeps full scan.
+
+The floorplan check adds the area of the ``spare_*`` cells and of the tie cells that drive their inputs, read
+from the placed database, to the utilization at the outline, which the floorplan database alone gives
+without the pool, and prints the pool's share on a line of its own. It fails when the islands or their cells
+by function differ from the stage's settings, when the pool takes more than 0.7 point, when a data input is
+not on a tie cell of its level, when a spare gate's output is loaded or a spare flop's output feeds anything
+but the next scan input, when a spare flop is off the chains, and when a spare gate is free or a spare flop
+dont_touch. ``make spare_break`` makes four bad pools from the placed database (the pool six times its
+gates, an untied input, a loaded output, a flop off its chain) and needs the check to fail on each; CI runs
+it on both levels.
+
+The corrected planned sizes of 39,600 (ASAP7) and 31,700 (IHP) placed cells are the design's logic, and the
+pool is counted beside them. The clock checks measure insertion and skew at every register clock pin, the
+spare flops included.
+
 Interfaces
 ----------
 

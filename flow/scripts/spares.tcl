@@ -11,7 +11,8 @@
 #   SPARE_HOT_SHARE largest share of hot-spot cell area in the window around an island
 #
 # Names: island NN counts from the south-west corner, west to east, then south to north. Its cells are
-# spare_NN_<name>_<k> and its tie cells spare_NN_tielo_<k> and spare_NN_tiehi_<k>. Spare gates and the pool's
+# spare_NN_<name>_<k>, its tie cells spare_NN_tielo_<k> and spare_NN_tiehi_<k>, and their nets spare_NN_lo_<k>
+# and spare_NN_hi_<k>. Spare gates and the pool's
 # tie cells are dont_touch; spare flops are left free, since a dont_touch flop stops the clock tree builder,
 # so the tree takes them as sinks and the stitcher puts them on the chains. Every clock pin goes to the
 # clock port's net (the ungated tree), every scan enable to scan_en, every scan input is left to the stitcher,
@@ -312,7 +313,8 @@ foreach point $points {
     lassign [dict get $tie_masters $level] master pin
     for {set k 0} {$k < $number} {incr k} {
       set inst [odb::dbInst_create $block $master spare_${tag}_tie${level}_$k]
-      set net [odb::dbNet_create $block spare_${tag}_tie${level}_$k]
+      # the net is named apart from the cell: a netlist can't hold a net and a cell of one name
+      set net [odb::dbNet_create $block spare_${tag}_${level}_$k]
       [$inst findITerm $pin] connect $net
       dict lappend tie_cells $level [list $inst $net 0]
       lappend cells $inst
