@@ -1,29 +1,29 @@
 name,figure,value
 xpic_asap7,bench_cycles_per_symbol,6
 xpic_asap7,bench_xpol_to_error_cycles,16
-xpic_asap7,cell_area_um2,5758.06
+xpic_asap7,cell_area_um2,5819.94
 xpic_asap7,core_area_um2,9122.76
 xpic_asap7,die_area_um2,9555.15
 xpic_asap7,excepted_endpoints,0
 xpic_asap7,exceptions,2
-xpic_asap7,hold_slack_ns,0.005546
+xpic_asap7,hold_slack_ns,0.00353
 xpic_asap7,period_ns,1
-xpic_asap7,power_mw,16.9715
-xpic_asap7,setup_slack_ns,0.01632
+xpic_asap7,power_mw,17.1504
+xpic_asap7,setup_slack_ns,0.01824
 xpic_asap7,synth_cells,45722
-xpic_asap7,timed_endpoints,13994
-xpic_asap7,wire_length_um,151801
+xpic_asap7,timed_endpoints,14106
+xpic_asap7,wire_length_um,154430
 xpic_ihp,bench_cycles_per_symbol,6
 xpic_ihp,bench_xpol_to_error_cycles,16
-xpic_ihp,cell_area_um2,501448
+xpic_ihp,cell_area_um2,506920
 xpic_ihp,core_area_um2,764211
 xpic_ihp,die_area_um2,796978
 xpic_ihp,excepted_endpoints,0
 xpic_ihp,exceptions,2
-xpic_ihp,hold_slack_ns,0.045967
+xpic_ihp,hold_slack_ns,0.03693
 xpic_ihp,period_ns,6
-xpic_ihp,power_mw,35.1334
-xpic_ihp,setup_slack_ns,0.071382
+xpic_ihp,power_mw,35.9776
+xpic_ihp,setup_slack_ns,0.040904
 xpic_ihp,synth_cells,31273
-xpic_ihp,timed_endpoints,10116
-xpic_ihp,wire_length_um,1.03876e+06
+xpic_ihp,timed_endpoints,10188
+xpic_ihp,wire_length_um,1.05287e+06
