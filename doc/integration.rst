@@ -8,8 +8,8 @@ die places 2. Both macros are cell ``xpic``. Each has one clock, ``clk``, one sy
 register, so the top sees only register-to-pin and pin-to-register paths.
 
 The two levels differ in their number of taps, TAPS, which sets the number of lanes of six taps each. Both
-have the same ports, pin order and layers. The figures below come from release 1.2 (run release-1.2, commit
-b9d80e7), at the ASAP7 outline refrozen for the netlist with its constants folded, and each table names its
+have the same ports, pin order and layers. The figures below come from release 1.3 (run release-1.3, commit
+159b6e6), which adds a spare pool to the base layers of both (Spare pool below), at the ASAP7 outline refrozen for the netlist with its constants folded, and each table names its
 run. Release 1.0 (commit 71827d7) had an ASAP7 outline of 149.040 x 74.520 um; its figures are in
 runs/release-1.0.
 
@@ -27,16 +27,16 @@ runs/release-1.0.
      - 12
      - 2
      - 138.240 x 69.120 um (release 1.0: 149.040 x 74.520 um)
-     - 39,266 (release 1.0: 45,353)
-     - 3,445 (release 1.0: 3,461)
-     - release-1.2
+     - 39,827 with the spare pool, 39,295 without (release 1.2: 39,266; release 1.0: 45,353)
+     - 3,445, and 56 spare flops (release 1.0: 3,461)
+     - release-1.3
    * - ``xpic_ihp``
      - 6
      - 1
      - 1,262.520 x 631.260 um
-     - 31,743 (release 1.0: 31,709)
-     - 2,474 (release 1.0: 2,470)
-     - release-1.2
+     - 32,107 with the spare pool, 31,747 without (release 1.2: 31,743; release 1.0: 31,709)
+     - 2,474, and 36 spare flops (release 1.0: 2,470)
+     - release-1.3
 
 Views
 -----
@@ -91,21 +91,21 @@ The tables are generated from the LEF abstract by ``make pin_table KIT=... RUN_N
 ASAP7
 ~~~~~
 
-The ASAP7 tables are from the abstract of run release-1.2.
+The ASAP7 tables are from the abstract of run release-1.3; the pins are those of release 1.2.
 
 .. include:: generated/pins_asap7.rst
 
 IHP
 ~~~
 
-The IHP tables are from the abstract of run release-1.2.
+The IHP tables are from the abstract of run release-1.3; the pins are those of release 1.2.
 
 .. include:: generated/pins_ihp.rst
 
 Supply
 ------
 
-The ASAP7 supply pins are the M6 straps, 12 for VDD and 13 for VSS (release-1.2; 13 and 14 in release 1.0),
+The ASAP7 supply pins are the M6 straps, 12 for VDD and 13 for VSS (release-1.3; 13 and 14 in release 1.0),
 horizontal across the block at 5.4 um per net. The chip owns M7 and above, so its M7 straps drop onto them. The IHP supply pins are the TopMetal1 straps,
 16 for VDD and 17 for VSS, vertical across the block at 75.6 um per net, and TopMetal2 is left to the chip. The
 block's drop was computed with every pin shape held at the ideal supply, so the chip must feed every strap.
@@ -128,19 +128,19 @@ block's supply pins must stay under 3% less the block's share.
      - Budget of the block's grid
      - Run
    * - ``xpic_asap7``
-     - 17.0 mW
-     - 24.2 mA at 0.7 V
-     - 0.56% (3.94 mV)
-     - 0.40% (2.77 mV)
+     - 17.2 mW
+     - 24.5 mA at 0.7 V
+     - 0.48% (3.37 mV)
+     - 0.38% (2.66 mV)
      - 1%
-     - release-1.2
+     - release-1.3
    * - ``xpic_ihp``
-     - 35.1 mW
-     - 29.3 mA at 1.2 V
-     - 0.12% (1.39 mV)
-     - 0.14% (1.64 mV)
+     - 36.0 mW
+     - 30.0 mA at 1.2 V
+     - 0.13% (1.61 mV)
+     - 0.12% (1.47 mV)
      - 1%
-     - release-1.2
+     - release-1.3
 
 Arrays
 ------
@@ -173,7 +173,7 @@ west pins and on the standard-cell rows.
      - 71.28 um (release 1.0: 77.76 um)
      - 2.16 um (release 1.0: 3.24 um)
      - 138.24 x 568.08 um
-     - release-1.2
+     - release-1.3
    * - licensed-band modem (IHP)
      - 2 stacked
      - 10.5 um
@@ -181,7 +181,7 @@ west pins and on the standard-cell rows.
      - 642.60 um
      - 11.34 um
      - 1,262.52 x 1,273.86 um
-     - release-1.2
+     - release-1.3
 
 The two IHP instances are stacked rather than placed side by side. Side by side, the inputs of the eastern
 instance would face the outputs of the western one, and its streams would have to cross the other instance,
@@ -219,49 +219,51 @@ The specification's limits at every corner are 350 ps of insertion and 80 ps of 
      - Run
    * - ``xpic_asap7``
      - SS
-     - 293.3 ps
-     - 270.5 ps
-     - 39.1 ps
-     - release-1.2
+     - 295.6 ps
+     - 269.1 ps
+     - 46.2 ps
+     - release-1.3
    * - ``xpic_asap7``
      - TT
-     - 216.0 ps
-     - 196.9 ps
-     - 33.1 ps
-     - release-1.2
+     - 217.3 ps
+     - 196.3 ps
+     - 34.8 ps
+     - release-1.3
    * - ``xpic_asap7``
      - FF
-     - 174.2 ps
-     - 157.1 ps
-     - 29.9 ps
-     - release-1.2
+     - 178.0 ps
+     - 156.9 ps
+     - 33.1 ps
+     - release-1.3
    * - ``xpic_ihp``
      - slow
      - 1.85 ns
-     - 1.76 ns
-     - 0.18 ns
-     - release-1.2
+     - 1.77 ns
+     - 0.15 ns
+     - release-1.3
    * - ``xpic_ihp``
      - typical
      - 1.17 ns
      - 1.12 ns
-     - 0.12 ns
-     - release-1.2
+     - 0.10 ns
+     - release-1.3
    * - ``xpic_ihp``
      - fast
      - 0.79 ns
-     - 0.75 ns
-     - 0.09 ns
-     - release-1.2
+     - 0.76 ns
+     - 0.08 ns
+     - release-1.3
 
 Insertion and mean are late arrivals at the register clock pins with the 5% late derate of the block's
 constraints, by scripts/clock_tree.tcl with extracted parasitics, and the skew is the spread of those late
-arrivals. No register is clocked early or late on purpose.
+arrivals, spare flops included. No register is clocked early or late on purpose. The spare flops sit on the
+ungated tree and are the earliest registers of the ASAP7 block (249.4 ps at SS, against 254.2 ps for the
+earliest register of release 1.2), which widens its skew.
 
 The tree's upper nets, half of each tree's levels from the root, are routed at twice the kit's spacing on the
 clock routing layers (M4 to M6 on ASAP7, Metal3 to Metal5 on IHP). The stubs down to the cell pins and the leaf
 nets are on the kit's rules. The extracted parasitics in the views are those of the wires as routed. The
-router, given each final database back with nothing changed, finds no wire inside a trunk's rule (release-1.2,
+router, given each final database back with nothing changed, finds no wire inside a trunk's rule (release-1.3,
 0 markers on both levels), so the trunks keep that spacing in the GDS as the database states it. Sign-off
 times no crosstalk, and its routing check holds the trunks to the kit's spacing only.
 
@@ -314,58 +316,58 @@ those arrivals and the resolved delays of mode ``func``, rounded to 1 fs on ASAP
      - Run
    * - ``xpic_asap7``
      - SS
-     - 226.490 ps, 270.776 ps
-     - 670.776 ps
-     - 820.776 ps
-     - 226.490 ps
-     - 179.224 ps
-     - -226.490 ps
-     - release-1.2
+     - 227.076 ps, 267.705 ps
+     - 667.705 ps
+     - 817.705 ps
+     - 227.076 ps
+     - 182.295 ps
+     - -227.076 ps
+     - release-1.3
    * - ``xpic_asap7``
      - TT
-     - 166.802 ps, 196.697 ps
-     - 596.697 ps
-     - 746.697 ps
-     - 166.802 ps
-     - 253.303 ps
-     - -166.802 ps
-     - release-1.2
+     - 166.285 ps, 196.129 ps
+     - 596.129 ps
+     - 746.129 ps
+     - 166.285 ps
+     - 253.871 ps
+     - -166.285 ps
+     - release-1.3
    * - ``xpic_asap7``
      - FF
-     - 134.155 ps, 156.914 ps
-     - 556.914 ps
-     - 706.914 ps
-     - 134.155 ps
-     - 293.086 ps
-     - -134.155 ps
-     - release-1.2
+     - 133.957 ps, 156.678 ps
+     - 556.678 ps
+     - 706.678 ps
+     - 133.957 ps
+     - 293.322 ps
+     - -133.957 ps
+     - release-1.3
    * - ``xpic_ihp``
      - slow
-     - 1.596 ns, 1.764 ns
-     - 4.164 ns
-     - 5.064 ns
-     - 1.596 ns
-     - 0.936 ns
-     - -1.596 ns
-     - release-1.2
+     - 1.603 ns, 1.772 ns
+     - 4.172 ns
+     - 5.072 ns
+     - 1.603 ns
+     - 0.928 ns
+     - -1.603 ns
+     - release-1.3
    * - ``xpic_ihp``
      - typical
-     - 1.009 ns, 1.115 ns
-     - 3.515 ns
-     - 4.415 ns
-     - 1.009 ns
-     - 1.585 ns
-     - -1.009 ns
-     - release-1.2
+     - 1.012 ns, 1.119 ns
+     - 3.519 ns
+     - 4.419 ns
+     - 1.012 ns
+     - 1.581 ns
+     - -1.012 ns
+     - release-1.3
    * - ``xpic_ihp``
      - fast
-     - 0.681 ns, 0.753 ns
-     - 3.153 ns
-     - 4.053 ns
-     - 0.681 ns
-     - 1.947 ns
-     - -0.681 ns
-     - release-1.2
+     - 0.684 ns, 0.756 ns
+     - 3.156 ns
+     - 4.056 ns
+     - 0.684 ns
+     - 1.944 ns
+     - -0.684 ns
+     - release-1.3
 
 The hand-off SDC also carries the clock with its uncertainty and propagation, on-chip variation with the 5%
 derates, case analysis of ``scan_en``, and the boundary drivers and loads of the block's constraints. With the
@@ -374,7 +376,7 @@ reads each file in a fresh OpenSTA session with only the netlist, the SPEF and t
 the correction given under Test) and compares the worst setup and hold slack of every port, and the worst slack
 of the block, with the block's own constraints on the final database. The check fails on a difference above 10
 ps (ASAP7) or 60 ps (IHP), on a port timed on one side only, or on a register that no clock reaches. On the
-databases of both levels in release-1.2 every port matched within 0.002 ps in both modes at all three
+databases of both levels in release-1.3 every port matched within 0.002 ps in both modes at all three
 corners.
 
 Timing views
@@ -389,9 +391,9 @@ one table cannot carry both. The setup and hold constraints and the insertion de
 block's derated values at that corner. The arcs count from the ``clk`` pin, so a top that reads the views with
 its tree balanced against the stated insertion delay times the block's ports under the convention above. The
 views are written without a driving cell on the clock port, and the top applies its own derates (5% early and
-late) to the arcs. Every port arc and the insertion delay match the routed block within 1.6 ps on ASAP7
-(release-1.2, on ``error_i[2]``, against a tolerance of 10 ps) and 1.5 ps on IHP (release-1.2, on
-``error_q[5]``, against 60 ps) at all three corners.
+late) to the arcs. Every port arc and the insertion delay match the routed block within 3.9 ps on ASAP7
+(release-1.3, on ``scan_out[3]``, against a tolerance of 10 ps) and 1.4 ps on IHP (release-1.3, on
+``error_i[0]``, against 60 ps) at all three corners.
 
 Reset
 -----
@@ -410,7 +412,8 @@ Test
 ``scan_en`` high selects shift. It drives every scan enable and every clock gate's test enable directly, with
 no register. Shift runs at 100 MHz (ASAP7) and 50 MHz (IHP) through 8 chains from ``scan_in[i]`` to
 ``scan_out[i]``. ASAP7 scan flops have only an inverting output, so a chain inverts its data once for each flop.
-Every register is a scan flop on a chain. The hand-off SDC of mode ``shift`` times the chains at the shift
+Every register is a scan flop on a chain, and so is every spare flop of the pool (Spare pool below), so the
+chains are longer from release 1.3 on and a pattern generator must take the new chain order from the netlist. The hand-off SDC of mode ``shift`` times the chains at the shift
 period with ``scan_en`` held high.
 
 .. list-table::
@@ -424,16 +427,16 @@ period with ``scan_en`` held high.
      - Run
    * - ``xpic_asap7``
      - 8
-     - 430 or 431
-     - 3,445
+     - 437 or 438 (release 1.2: 430 or 431)
+     - 3,501, of them 56 spare flops (release 1.2: 3,445)
      - 100 MHz
-     - release-1.2
+     - release-1.3
    * - ``xpic_ihp``
      - 8
-     - 309 or 310
-     - 2,474
+     - 313 or 314 (release 1.2: 309 or 310)
+     - 2,510, of them 36 spare flops (release 1.2: 2,474)
      - 50 MHz
-     - release-1.2
+     - release-1.3
 
 The floorplan check counts the chains and their flops on the final database, and a shift simulation of the final
 netlist sends a pattern through every chain.
@@ -475,13 +478,17 @@ IHP
 Known limits
 ------------
 
-The block's own setup margin at sign-off is small in release 1.2: 16.3 ps on ASAP7, between two stages of the
-CORDIC, and 71.4 ps on IHP, from the output stage's error register into the error rotator, both at the slow
-corner in mode ``func``. ASAP7 hold at FF is 5.5 ps, on ``scan_in[1]`` into a sample-buffer register. In
+The block's own setup margin at sign-off is small in release 1.3: 18.2 ps on ASAP7 and 40.9 ps on IHP, both
+between two stages of the CORDIC at the slow corner in mode ``func``. ASAP7 hold at FF is 3.5 ps, on a scan hop
+between two gated clock branches (``lanes[1].lms_unit/resolved_q[7]`` into ``main_delay/main_i[10]``). In
 release 1.0 the worst ASAP7 path (3.95 ps) ran from the ``instance_id`` port through the configuration address
 compare into the enables of tap-bank clock gates; with the strap registered it starts at the register (+222.2
 ps in asap7-route-10). A top that times the block flat from the hand-off netlist and SPEF has only that margin
 for larger derates or uncertainty than the block's constraints.
+
+The spare pool has not carried a change yet. A change that uses it is made on metal alone, on the release's
+routed database, and the masks it changes must be ordered again; the spare flops are on the chains, so a
+pattern generator must take the chain order of the changed netlist.
 
 The ASAP7 views of mode ``shift`` need the corrected sequential Liberty described under Test. The block's power
 leaves out glitches, and its drop was computed with every supply pin held at the ideal supply, as described

@@ -677,7 +677,7 @@ gating of a few bits at a unit's input) can be made on metal alone. The pool is 
    * - Cells per island
      - 15, and 4 tie-low cells
      - 15, and 4 tie-low and 1 tie-high cells
-   * - Spare cells, tie cells
+   * - Spare cells, tie cells (release-1.3)
      - 420, 112
      - 270, 90
    * - Area of one island with its tie cells
@@ -686,7 +686,7 @@ gating of a few bits at a unit's input) can be made on metal alone. The pool is 
    * - Area of the pool with its tie cells
      - 58.787 um2, 0.64 point of the core
      - 4,964.198 um2, 0.65 point of the core
-   * - Utilization at the outline, without and with the pool
+   * - Utilization at the outline, without and with the pool (floorplan check, release-1.3)
      - 61.13%, 61.78%
      - 62.04%, 62.69%
 

@@ -463,6 +463,63 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 501,448
      - 65.6%
+   * - asap7-route-12
+     - 0790e8f's stage scripts from the pool stage, on 4e7de64's synthesis
+     - GDS, sign-off (pass), router probe 0 markers
+     - +0.0182
+     - 0
+     - +0.0035
+     - 0
+     - 0
+     - 5,820
+     - 64.2%
+   * - ihp-route-13
+     - 4e7de64 from the scan stage, on release-1.2's synthesis
+     - GDS, sign-off (fail: the netlist held a net and a cell of one name)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - ihp-route-14
+     - 0790e8f's stage scripts from the pool stage, on ihp-route-13's floorplan
+     - GDS, sign-off (record fails on power, 35.98 against 35.13 mW), router probe 0 markers
+     - +0.0409
+     - 0
+     - +0.0369
+     - 0
+     - 0
+     - 506,920
+     - 66.3%
+   * - release-1.3 (``xpic_asap7``)
+     - 0790e8f built in a clean clone from synthesis, released as 159b6e6
+     - GDS, sign-off and ``--release`` (pass), router probe 0 markers
+     - +0.0182
+     - 0
+     - +0.0035
+     - 0
+     - 0
+     - 5,820
+     - 64.2%
+   * - release-1.3 (``xpic_ihp``)
+     - 0790e8f built in a clean clone from synthesis, released as 159b6e6
+     - GDS, sign-off and ``--release`` (pass), router probe 0 markers
+     - +0.0409
+     - 0
+     - +0.0369
+     - 0
+     - 0
+     - 506,920
+     - 66.3%
+
+Release 1.3 is the run release-1.3: both levels from synthesis in one clean clone of commit 0790e8f, which puts
+a pool of spare cells into the base layers (28 islands of 15 cells on ASAP7, 18 on IHP) and counts it in the
+floorplan check (findings R6-1 and R6-2). Both ``signoff run --release`` pass at 159b6e6, which adds both
+records to runs/signoff.csv (record in the folder release-1.3). The trials before it, asap7-route-12 and
+ihp-route-13 and 14, gave the same sign-off figures from the pool stage on; ihp-route-13 failed sign-off on a net and a
+cell of one name, which decided the tie nets' names.
 
 Release 1.2 is the run release-1.2: both levels from synthesis in one clean clone of commit 6d44453, which holds
 the clock trunks' non-default rule on the clock routing layers alone and has the route stage read its result
