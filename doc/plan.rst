@@ -734,11 +734,14 @@ stitching:
   west to east, then south to north.
 - Each island sits at its grid point, the centre of its cell of the grid over the core, unless that point
   lies in the placed hot spot or a keep-out. Then it takes the nearest point of a lattice of a sixteenth of
-  a pitch that is clear and at least half a pitch in x or y from the islands placed before it. Clear means
+  a pitch that is clear and at least half a pitch in x or y from the islands placed before it (those that
+  keep their grid point are placed first). Clear means
   that the sample buffer and tap bank hold at most 20% of the placed cell area in a window of five eighths
   of a pitch around the point, and that the island is off placement blockages (none on either level) and
-  a quarter pitch from every signal pin. The straps' via columns down to the rails are kept out only where
-  an island fits between them: on IHP (35.6 um apart and more), not on ASAP7 (2.58 um apart). In release 1.3,
+  a quarter pitch from every signal pin. The straps' via columns down to the rails would be kept out
+  only where two islands' width fits between them, which holds on neither level: they stand 2.58 um apart
+  on ASAP7 (islands 2.6 um wide) and 35.6 um on IHP (islands 24.3 um wide), so spare cells may sit under a
+  via stack. In release 1.3,
   9 ASAP7 islands and 7 IHP islands left their grid point; the longest moves, 21.6 um and 226 um, took
   islands whose grid point lay inside the sample buffer to its edge.
 - The cells of an island fill three rows centred on its point, and the legalizer of the placement stage

@@ -35,6 +35,7 @@ ihp-route-14
    [INFO FLW-0707] spare pool: 18 islands, 270 spare cells and 90 tie cells
 
 Seven islands left their grid point; the two of column 0's lower rows sat inside the sample buffer. The
+straps' via columns, 35.6 um apart, leave no room for two islands and are not kept out, as on ASAP7. The
 floorplan check of the placed database: 62.69% at the outline with the pool (62.04% without), the pool 0.65
 point (4,964.198 um2), 8 chains of 313 or 314 flops, 2,510 scan flops. Global route: no overflow, 25.51% of the
 capacity used (release-1.2: 25.17%). The picture is the placed database with the islands framed and numbered.
