@@ -123,15 +123,20 @@ signoff: final
 	test "$(abspath $(BUILD))" = "$(abspath build/flow/$(KIT))" || \
 	  { echo "signoff/xpic_$(KIT).toml reads build/flow/$(KIT), not $(BUILD)"; exit 1; }
 	status=0; signoff run signoff/xpic_$(KIT).toml $(RECORD) --out build/signoff/final_$(KIT) || status=1; \
-	  $(MAKE) -k KIT=$(KIT) own_checks || status=1; exit $$status
+	  $(MAKE) -k KIT=$(KIT) own_checks || status=1; \
+	  $(MAKE) -k KIT=$(KIT) bypass_signoff || status=1; exit $$status
 
-# the project's own checks of the final layout, each run even when another fails
+# the project's own checks of the final layout, each run even when another fails; OWN_STAGE names another
+# database of the build (the bypass ECO's), SPARE_USED_FILE the spare cells that it put to work
+OWN_STAGE ?= 6_final
+OWN_LOG = $(BUILD)/check_floorplan_$(if $(filter 6_final,$(OWN_STAGE)),final,$(OWN_STAGE)).log
+SPARE_USED_FILE ?=
 own_checks:
 	status=0; \
-	  ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_final.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL)|CHECK" $(BUILD)/check_floorplan_final.log; \
+	  ODB=$(BUILD)/$(OWN_STAGE).odb SPARE_USED_FILE=$(SPARE_USED_FILE) $(OPENROAD) scripts/check_floorplan.tcl > $(OWN_LOG) 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)|CHECK" $(OWN_LOG); \
 	  for check in vt_share scan_shift reset_x clock views route_probe; do \
-	    $(MAKE) -k KIT=$(KIT) STAGE=6_final CHECK_STAGE=6_final $$check > $(BUILD)/own_$$check.log 2>&1 || { status=1; echo "FAIL $$check: see $(BUILD)/own_$$check.log"; }; \
+	    $(MAKE) -k KIT=$(KIT) STAGE=$(OWN_STAGE) CHECK_STAGE=$(OWN_STAGE) VIEW_STAGE=$(OWN_STAGE) $$check > $(BUILD)/own_$$check.log 2>&1 || { status=1; echo "FAIL $$check: see $(BUILD)/own_$$check.log"; }; \
 	    tail -n 3 $(BUILD)/own_$$check.log; \
 	  done; exit $$status
 
@@ -492,3 +497,56 @@ clock: $(foreach corner,$(VIEW_CORNERS),$(call clock_spef,$(corner)))
 	  CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) $(OPENROAD) scripts/clock_tree.tcl \
 	  > $(BUILD)/clock_$(CLOCK_STAGE)_$(corner).log 2>&1 || status=1; \
 	  grep -E "^(clock |insertion|skew|slew|CLOCK )" $(BUILD)/clock_$(CLOCK_STAGE)_$(corner).log;) exit $$status
+
+# release 1.4: the bypass change as an ECO on release 1.3's routed database of the level (build/flow/KIT), built
+# in build/bypass/KIT: the patched RTL synthesized for the equivalence check, the ECO stage, its stream-out,
+# sign-off and the own checks
+BYPASS_FROM ?= build/flow/$(KIT)
+BYPASS_BUILD ?= build/bypass/$(KIT)
+BYPASS_VERILOG = $(patsubst $(PROJECT_ROOT)/rtl/%,$(abspath build/bypass/src)/rtl/%,$(VERILOG_FILES))
+BYPASS_INPUTS = eco/bypass/$(KIT).tcl flow/scripts/bypass_eco.tcl flow/scripts/bypass_route.tcl \
+  flow/scripts/eco_route.tcl flow/scripts/load.tcl flow/scripts/routing.tcl flow/scripts/report_stage.tcl \
+  scripts/extract_spef.tcl flow/$(KIT)/stages.mk flow/$(KIT)/eco.mk $(RC_TCL) $(SDC_FILE)
+# layers that the change may wire: the two lowest routing layers and the pins' layer, with the vias between them
+BYPASS_ROUTING_LAYERS_asap7 = M2-M3
+BYPASS_LAYERS_asap7 = M1 M2 M3
+BYPASS_ROUTING_LAYERS_ihp = Metal2-Metal3
+BYPASS_LAYERS_ihp = Metal1 Metal2 Metal3
+
+.PHONY: bypass_synth bypass_eco bypass_signoff
+
+$(BYPASS_BUILD)/7_bypass.sum: $(BYPASS_INPUTS) FORCE
+	@mkdir -p $(BYPASS_BUILD)
+	@sha256sum $(BYPASS_INPUTS) $(BYPASS_FROM)/6_final.sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BYPASS_BUILD)/7_bypass.odb: $(BYPASS_BUILD)/7_bypass.sum
+	BUILD_DIR=$(abspath $(BYPASS_BUILD)) BYPASS_START=$(abspath $(BYPASS_FROM))/6_final.odb \
+	  BYPASS_SPEF=$(abspath $(BYPASS_FROM))/6_final.spef BYPASS_RECIPE=eco/bypass/$(KIT).tcl \
+	  BYPASS_ROUTING_LAYERS=$(BYPASS_ROUTING_LAYERS_$(KIT)) BYPASS_LAYERS="$(BYPASS_LAYERS_$(KIT))" \
+	  $(OPENROAD) flow/scripts/bypass_eco.tcl 2>&1 | tee $(BYPASS_BUILD)/7_bypass.log
+
+$(BYPASS_BUILD)/7_bypass.gds: $(BYPASS_BUILD)/7_bypass.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BYPASS_BUILD)/stream/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BYPASS_BUILD)/stream \
+	  --map-files $(STREAM_MAPS)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BYPASS_BUILD)/stream/7_bypass.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(BYPASS_BUILD)/stream/7_bypass.gds \
+	  -rd tech_file=$(BYPASS_BUILD)/stream/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BYPASS_BUILD)/7_bypass_gds.log
+	mv $(BYPASS_BUILD)/stream/7_bypass.gds $@
+
+bypass_eco: $(BYPASS_BUILD)/7_bypass.odb $(BYPASS_BUILD)/7_bypass.gds
+
+# the patched RTL through the same synthesis, for the equivalence check
+bypass_synth: bypass_src
+	$(MAKE) KIT=$(KIT) BUILD=$(BYPASS_BUILD) VERILOG_FILES="$(BYPASS_VERILOG)" $(BYPASS_BUILD)/1_synth.odb
+
+# the own checks read files of the release it changes: the floorplan, the scan chains and the synthesis figures
+bypass_signoff: bypass_synth bypass_eco
+	test "$(abspath $(BYPASS_BUILD))" = "$(abspath build/bypass/$(KIT))" || \
+	  { echo "signoff/xpic_$(KIT)_bypass.toml reads build/bypass/$(KIT), not $(BYPASS_BUILD)"; exit 1; }
+	for file in 2_2_floorplan.odb scan_chains.txt spare_islands.txt; do \
+	  ln -sfn $(abspath $(BYPASS_FROM))/$$file $(BYPASS_BUILD)/$$file; done
+	status=0; signoff run signoff/xpic_$(KIT)_bypass.toml $(RECORD) --out build/signoff/bypass_$(KIT) || status=1; \
+	  $(MAKE) -k KIT=$(KIT) BUILD=$(BYPASS_BUILD) OWN_STAGE=7_bypass \
+	    SPARE_USED_FILE=$(abspath $(BYPASS_BUILD))/7_bypass_spares.txt own_checks || status=1; exit $$status

@@ -328,6 +328,20 @@ set loaded {}
 set off_chain {}
 set touch {}
 set high_pins [expr {[info exists ::env(SPARE_TIE_HIGH)] ? $::env(SPARE_TIE_HIGH) : {}}]
+# spares that an ECO put to work (SPARE_USED_FILE, one name a line) are held to the flop and dont_touch rules only
+set in_use {}
+if {[info exists ::env(SPARE_USED_FILE)] && $::env(SPARE_USED_FILE) ne ""} {
+  set listing [open $::env(SPARE_USED_FILE)]
+  foreach name [split [string trim [read $listing]] \n] {
+    if {[$block findInst $name] eq "NULL" || ![string match spare_* $name]} {
+      puts "FAIL spare_in_use: $name in $::env(SPARE_USED_FILE) is no spare cell of the layout"
+      incr failures
+    }
+    dict set in_use $name 1
+  }
+  close $listing
+  puts "INFO spare cells in use: [dict size $in_use] ([join [dict keys $in_use] {, }])"
+}
 foreach inst $pool_cells {
   set name [$inst getName]
   set flop [expr {[$inst findITerm $scan_enable_pin] ne "NULL"}]
@@ -337,6 +351,7 @@ foreach inst $pool_cells {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
+    if {[dict exists $in_use $name]} continue
     if {[$iterm isInputSignal]} {
       if {$flop && $pin in [list $scan_in_pin $scan_enable_pin $::env(SCAN_CLOCK_PIN)]} continue
       set level [expr {$pin in $high_pins ? "HI" : "LO"}]

@@ -1,0 +1,111 @@
+# Routes the bypass change's nets in a session of its own, read from the DEF (the router crashes on a database
+# whose nets were made special in an .odb session). Every other net is held as special wiring, so the router
+# can neither move nor cross it. A net that only gains pins keeps its wires: a branch net of its own runs from
+# one of its existing pins to the new ones, and the ECO stage appends that branch to the net.
+source $::env(PROJECT_ROOT)/flow/scripts/routing.tcl
+foreach lef $::env(STREAM_LEFS) {
+  read_lef $lef
+}
+read_def $::env(BYPASS_DEF_IN)
+set block [ord::get_db_block]
+remove_fillers
+
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 861 "no net $name in the ECO's DEF"
+  }
+  return $net
+}
+
+proc find_iterm {block inst term} {
+  set instance [$block findInst $inst]
+  if {$instance eq "NULL" || [set iterm [$instance findITerm $term]] eq "NULL"} {
+    utl::error FLW 862 "no pin $inst/$term in the ECO's DEF"
+  }
+  return $iterm
+}
+
+# branch nets of the tapped nets
+set plan [open $::env(BYPASS_PLAN)]
+set routed {}
+while {[gets $plan line] >= 0} {
+  set kind [lindex $line 0]
+  if {$kind eq "full"} {
+    lappend routed [lindex $line 1]
+  } elseif {$kind eq "tap"} {
+    lassign $line kind name branch tap_inst tap_term
+    set net [find_net $block $name]
+    set branch_net [odb::dbNet_create $block $branch]
+    foreach {inst term} [concat [list $tap_inst $tap_term] [lrange $line 5 end]] {
+      set iterm [find_iterm $block $inst $term]
+      if {[$iterm getNet] ne $net} {
+        utl::error FLW 863 "$inst/$term is not on $name"
+      }
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+    lappend routed $branch
+  } else {
+    utl::error FLW 864 "unreadable line in $::env(BYPASS_PLAN): $line"
+  }
+}
+close $plan
+
+# every other net held: its wires become special wires, which the router takes as fixed shapes
+proc hold_net {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net ROUTED]
+    set paths [odb::new_dbWirePathItr]
+    $paths begin $wire
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $special $via $x $y NONE
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+}
+
+set held 0
+foreach net [$block getNets] {
+  $net clearGuides
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[lsearch -exact $routed [$net getName]] >= 0} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    continue
+  }
+  hold_net $net
+  incr held
+}
+utl::info FLW 865 "$held nets held as special wiring, [llength $routed] nets to route: $routed"
+
+# the lowest layers only
+set_routing_layers -signal $::env(BYPASS_ROUTING_LAYERS) -clock $::env(BYPASS_ROUTING_LAYERS)
+global_route -verbose
+detailed_route -output_drc $::env(BYPASS_DRT_REPORT) -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+
+foreach name $routed {
+  if {[[find_net $block $name] getWire] eq "NULL"} {
+    utl::error FLW 866 "the router left $name without wires"
+  }
+}
+write_def $::env(BYPASS_DEF_OUT)
