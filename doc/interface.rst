@@ -155,6 +155,10 @@ values in force at its strobe.
      - 1
      - taken packet, ``main_in_q[10]``
      - 0
+   * - bypass (release 1.4)
+     - 1
+     - taken packet, ``main_in_q[8]``
+     - 0
    * - carrier phase
      - 12
      - ``phase_in`` with ``phase_in_valid``
@@ -170,7 +174,9 @@ values in force at its strobe.
 
 A packet is taken when its ID field ``main_in_i[13:10]`` equals ``instance_id`` as registered at the boundary in
 the cycle before. A tap clear
-(``main_in_q[9]``) is an action, not a stored value.
+(``main_in_q[9]``) is an action, not a stored value. In release 1.3 and earlier there is no bypass register and
+``main_in_q[8]`` is reserved. The other bits of a packet, ``main_in_i[1:0]`` and ``main_in_q[7:0]``, are
+reserved and ignored in both releases.
 
 Shared resources
 ----------------
@@ -200,6 +206,9 @@ input, since the block has no back-pressure.
    * - Packet and symbols in flight
      - Symbols accepted before the packet keep their configuration. Symbols from 6 cycles after it use the new
        values.
+   * - Freeze, bypass and tap clear together
+     - They act independently. A symbol starts an update only when freeze and bypass are both 0, and a tap
+       clear in a packet that sets bypass still zeroes every tap.
    * - Two packets in a row
      - Each is taken in order, 6 or more cycles apart, and the later one's values stand.
    * - A main word closer than 6 cycles to the last accepted word

@@ -130,6 +130,7 @@ The result is the same integer function in the RTL and the model.
    If s < -1024, start with (X, Y) = (0, -A) and Z = 16 (s + 1024).
    Otherwise start with (X, Y) = (A, 0) and Z = 16 s.
    A = 39777, which is the CORDIC gain 0.6072529 times 2^16 times 2047/2048, rounded.
+   Under bypass every case starts with (X, Y) = (0, 0) and Z as above (Bypass).
 2. Iterate for i = 0 to 13. Let d = +1 if Z >= 0, else -1. Then X' = X - d (Y >> i), Y' = Y + d (X >> i)
    and Z' = Z - d alpha_i, with alpha = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
    (atan(2^-i) in units of 2^-16 of a turn, rounded).
@@ -218,14 +219,65 @@ also taken.
      - 1 zeroes every tap
      - none
      - none
+   * - bypass
+     - ``main_in_q[8]``
+     - 1 makes g zero and stops the updates of later symbols
+     - 0
+     - none
 
-The other bits are reserved and ignored. A taken packet sets k, D, q and freeze together. Every symbol carries
-the configuration in force at its strobe through the pipeline, so a packet changes only the symbols that follow
-it. A tap clear is the exception: it also cancels the updates still in flight from earlier symbols.
+The bypass field is from release 1.4, and ``main_in_q[8]`` is reserved in release 1.3 and earlier. The other
+bits, ``main_in_i[1:0]`` and ``main_in_q[7:0]``, are reserved and ignored. A taken packet sets k, D, q, freeze
+and bypass together. Every symbol carries the configuration in force at its strobe through the pipeline, so a
+packet changes only the symbols that follow it. A tap clear is the exception: it also cancels the updates still
+in flight from earlier symbols.
 
 A loop delay above 8 would let the samples of a window be overwritten before the LMS units read them, since
 the buffer holds the window, 16 samples of link delay and the 7 samples that arrive during the symbol's own
 loop. The field is therefore clamped at 8.
+
+Bypass
+~~~~~~
+
+``bypass`` turns the canceller's contribution off without losing its taps, for example while the chip-to-chip
+link to the companion polarization is retrained. Release 1.4 builds the register from cells of the spare pool
+(Spare pool).
+
+While ``bypass`` is 1, the CORDIC's fold starts from a zero vector, so cos and sin are 0, the derotated output
+g is 0 and z = m exactly. The decision and the error are formed from z as before. No LMS update starts, as under
+freeze, and the taps keep their values, so adaptation resumes from them once ``bypass`` returns to 0. A tap
+clear still zeroes every tap. Packets pass east as before, and every latency is unchanged.
+
+``bypass`` and freeze are independent, and a symbol starts an update only when both are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - freeze
+     - bypass
+     - Corrected symbol
+     - Update of the symbol
+   * - 0
+     - 0
+     - z = sat_14(m + g)
+     - written
+   * - 1
+     - 0
+     - z = sat_14(m + g)
+     - none
+   * - 0
+     - 1
+     - z = m
+     - none
+   * - 1
+     - 1
+     - z = m
+     - none
+
+The fold reads the ``bypass`` register itself in cycle 2, with no copy carried with the symbol. The register
+changes at the edge that ends the packet's cycle 1, which is after cycle 2 of every earlier symbol and before
+cycle 2 of every later one. The rule for packets and symbols in flight therefore holds for ``bypass`` as well.
+Symbols accepted before the packet keep the old value, and symbols from 6 cycles after it use the new one. A
+packet that sets ``bypass`` leaves the updates of earlier symbols in flight, unless it also clears the taps.
 
 Timing of the streams
 ---------------------
@@ -310,7 +362,7 @@ In lane j, step i (0 to 5) handles tap t = 6j + i. For a symbol accepted in cycl
 
 A symbol therefore sees all or none of an earlier symbol's update, and it sees the update exactly when the two
 strobes are at least 18 cycles apart. At the full rate the adaptation delay is 3 symbols. A frozen symbol (its
-configuration has freeze set) writes nothing.
+configuration has freeze set) writes nothing, and neither does a symbol accepted under bypass.
 
 Tap clear
 ~~~~~~~~~
