@@ -284,7 +284,7 @@ KIT_EXPORTS := $(sort $(shell sed -n 's/^export \([A-Za-z_0-9]*\).*/\1/p' flow/a
 KIT_MAKE = env $(addprefix -u ,$(KIT_EXPORTS)) $(MAKE)
 
 # the checks of every landing: function, then both kits placed side by side on their own cores
-ci: function
+ci: function function_bypass
 	mkdir -p build
 	$(KIT_MAKE) KIT=asap7 THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_ASAP7) place check spare_break early > build/ci_asap7.log 2>&1 & asap7=$$!; \
 	$(KIT_MAKE) KIT=ihp THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_IHP) place check spare_break early > build/ci_ihp.log 2>&1 & ihp=$$!; \

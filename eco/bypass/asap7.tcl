@@ -2,6 +2,12 @@
 # register; the fold's registers and the update start take it through AND2s.
 set bypass_flop_output QN
 
+# the route gives up after this many iterations, since the held nets leave it nothing to rip up
+set bypass_route_iterations 12
+
+# spares passed over, by name pattern
+set bypass_avoid {}
+
 # groups of spares, each taken from the nearest island with every kind free, nearest to the anchor cells
 set bypass_groups {
   control {

@@ -207,6 +207,12 @@ set reset_nets [reset_tree $block]
 # a spare serves only if the tie nets that its moved pins leave are wired on the change's layers, since such
 # a net is routed again whole
 proc spare_movable {inst pins} {
+  foreach pattern $::bypass_avoid {
+    if {[string match $pattern [$inst getName]]} {
+      utl::info FLW 833 "[$inst getName] is passed over, as the recipe asks"
+      return 0
+    }
+  }
   foreach {pin signal} $pins {
     if {[lindex $signal 0] eq "tie"} {
       continue
@@ -509,14 +515,39 @@ set def_out $::env(BUILD_DIR)/7_bypass_routed.def
 set report $::env(BUILD_DIR)/7_bypass_drt.rpt
 write_def $def_in
 file delete -force $def_out $report
-exec env BYPASS_DEF_IN=$def_in BYPASS_DEF_OUT=$def_out BYPASS_PLAN=$plan_file BYPASS_DRT_REPORT=$report \
+exec env BYPASS_ROUTE_ITERATIONS=$bypass_route_iterations BYPASS_DEF_IN=$def_in BYPASS_DEF_OUT=$def_out BYPASS_PLAN=$plan_file BYPASS_DRT_REPORT=$report \
   openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(PROJECT_ROOT)/flow/scripts/bypass_route.tcl \
   > $::env(BUILD_DIR)/7_bypass_route.log 2>@ stderr
-set markers [router_markers $report]
-if {$markers} {
-  utl::error FLW 819 "the route of the change left $markers violations, listed in $report"
+# a marker between a branch and the net that it joins is no fault: the two are one net once the branch is appended
+set branch_parents {}
+dict for {name net} $branches {
+  dict set branch_parents $name [$net getName]
 }
-utl::info FLW 819 "the route of the change left no violation"
+set markers 0
+set same_net 0
+set faults {}
+set file [open $report]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    set nets [lmap source $sources {regsub {^net:} $source {}}]
+    lassign $nets first second
+    if {[llength $nets] == 2 && (([dict exists $branch_parents $first] && [dict get $branch_parents $first] eq $second)
+        || ([dict exists $branch_parents $second] && [dict get $branch_parents $second] eq $first))} {
+      incr same_net
+    } else {
+      incr markers
+      lappend faults $sources
+    }
+  }
+}
+close $file
+if {$markers != [router_markers $report] - $same_net} {
+  utl::error FLW 832 "unparsed markers in $report"
+}
+if {$markers} {
+  utl::error FLW 819 "the route of the change left $markers violations, listed in $report: [lsort -unique $faults]"
+}
+utl::info FLW 819 "the route of the change left no violation ($same_net markers between a branch and the net it joins)"
 
 # the routed nets' wiring from the DEF: paths of layer, points, vias and patches
 proc def_routes {def names} {
@@ -590,6 +621,10 @@ proc encode_route {block encoder tokens} {
         $encoder addPoint $x $y
       }
       set index [expr {$close + 1}]
+      continue
+    }
+    if {$token eq "TAPER"} {
+      incr index
       continue
     }
     if {$token eq "RECT"} {

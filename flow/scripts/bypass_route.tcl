@@ -81,6 +81,34 @@ proc hold_net {net} {
   $net setSpecial
 }
 
+# the router's patches (RECT) are no wire paths, so the held nets take them from the DEF's text
+set patches {}
+set file [open $::env(BYPASS_DEF_IN)]
+set in_nets 0
+set name ""
+while {[gets $file line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS } $line]
+    continue
+  }
+  if {[regexp {^END NETS} $line]} {
+    break
+  }
+  if {[regexp {^\s*-\s+(\S+)} $line -> net_name]} {
+    set name $net_name
+  }
+  if {[string first RECT $line] < 0} {
+    continue
+  }
+  if {![regexp {(?:NEW|ROUTED)\s+(\S+)\s+(?:TAPER\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+      $line -> layer x y dx1 dy1 dx2 dy2]} {
+    utl::error FLW 867 "unread patch of $name: $line"
+  }
+  dict lappend patches $name [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+}
+close $file
+set tech [ord::get_db_tech]
+
 set held 0
 foreach net [$block getNets] {
   $net clearGuides
@@ -93,15 +121,26 @@ foreach net [$block getNets] {
     }
     continue
   }
+  set name [$net getName]
   hold_net $net
+  if {[dict exists $patches $name]} {
+    set special [lindex [$net getSWires] 0]
+    if {$special eq ""} {
+      set special [odb::dbSWire_create $net ROUTED]
+    }
+    foreach patch [dict get $patches $name] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    }
+  }
   incr held
 }
-utl::info FLW 865 "$held nets held as special wiring, [llength $routed] nets to route: $routed"
+utl::info FLW 865 "$held nets held as special wiring with [llength [concat {*}[dict values $patches]]] patches, [llength $routed] nets to route: $routed"
 
 # the lowest layers only
 set_routing_layers -signal $::env(BYPASS_ROUTING_LAYERS) -clock $::env(BYPASS_ROUTING_LAYERS)
 global_route -verbose
-detailed_route -output_drc $::env(BYPASS_DRT_REPORT) -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $::env(BYPASS_DRT_REPORT) -droute_end_iter $::env(BYPASS_ROUTE_ITERATIONS) -verbose 1
 
 foreach name $routed {
   if {[[find_net $block $name] getWire] eq "NULL"} {
