@@ -504,7 +504,7 @@ clock: $(foreach corner,$(VIEW_CORNERS),$(call clock_spef,$(corner)))
 BYPASS_FROM ?= build/flow/$(KIT)
 BYPASS_BUILD ?= build/bypass/$(KIT)
 BYPASS_VERILOG = $(patsubst $(PROJECT_ROOT)/rtl/%,$(abspath build/bypass/src)/rtl/%,$(VERILOG_FILES))
-BYPASS_INPUTS = eco/bypass/$(KIT).tcl flow/scripts/bypass_eco.tcl flow/scripts/bypass_route.tcl \
+BYPASS_INPUTS = eco/bypass/$(KIT).tcl flow/scripts/bypass_eco.tcl flow/scripts/bypass_route.tcl flow/scripts/bypass_check.tcl \
   flow/scripts/eco_route.tcl flow/scripts/load.tcl flow/scripts/routing.tcl flow/scripts/report_stage.tcl \
   scripts/extract_spef.tcl flow/$(KIT)/stages.mk flow/$(KIT)/eco.mk $(RC_TCL) $(SDC_FILE)
 # layers that the change may wire: the two lowest routing layers and the pins' layer, with the vias between them

@@ -509,46 +509,6 @@ foreach item $tapped {
 }
 close $plan
 
-# the route, in a session of its own
-set def_in $::env(BUILD_DIR)/7_bypass_edit.def
-set def_out $::env(BUILD_DIR)/7_bypass_routed.def
-set report $::env(BUILD_DIR)/7_bypass_drt.rpt
-write_def $def_in
-file delete -force $def_out $report
-exec env BYPASS_ROUTE_ITERATIONS=$bypass_route_iterations BYPASS_DEF_IN=$def_in BYPASS_DEF_OUT=$def_out BYPASS_PLAN=$plan_file BYPASS_DRT_REPORT=$report \
-  openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(PROJECT_ROOT)/flow/scripts/bypass_route.tcl \
-  > $::env(BUILD_DIR)/7_bypass_route.log 2>@ stderr
-# a marker between a branch and the net that it joins is no fault: the two are one net once the branch is appended
-set branch_parents {}
-dict for {name net} $branches {
-  dict set branch_parents $name [$net getName]
-}
-set markers 0
-set same_net 0
-set faults {}
-set file [open $report]
-while {[gets $file line] >= 0} {
-  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-    set nets [lmap source $sources {regsub {^net:} $source {}}]
-    lassign $nets first second
-    if {[llength $nets] == 2 && (([dict exists $branch_parents $first] && [dict get $branch_parents $first] eq $second)
-        || ([dict exists $branch_parents $second] && [dict get $branch_parents $second] eq $first))} {
-      incr same_net
-    } else {
-      incr markers
-      lappend faults $sources
-    }
-  }
-}
-close $file
-if {$markers != [router_markers $report] - $same_net} {
-  utl::error FLW 832 "unparsed markers in $report"
-}
-if {$markers} {
-  utl::error FLW 819 "the route of the change left $markers violations, listed in $report: [lsort -unique $faults]"
-}
-utl::info FLW 819 "the route of the change left no violation ($same_net markers between a branch and the net it joins)"
-
 # the routed nets' wiring from the DEF: paths of layer, points, vias and patches
 proc def_routes {def names} {
   set file [open $def]
@@ -650,30 +610,151 @@ proc encode_route {block encoder tokens} {
   return $layers
 }
 
+# the route, in a session of its own, then the router's checker run afresh on the spliced layout over the
+# change: a marker on the change's nets in either is blocked on its layer and the change is routed again, up to
+# three times. The checker finds corner spacing to held wires that the route itself passes (two M2 faults
+# beside a clock trunk and a tapped net in the first ASAP7 trial).
+set def_in $::env(BUILD_DIR)/7_bypass_edit.def
+set def_out $::env(BUILD_DIR)/7_bypass_routed.def
+set report $::env(BUILD_DIR)/7_bypass_drt.rpt
+set blocks_file $::env(BUILD_DIR)/7_bypass_blocks.txt
+write_def $def_in
+close [open $blocks_file w]
+
+set branch_parents {}
+dict for {name net} $branches {
+  dict set branch_parents $name [$net getName]
+}
 set full_names {}
 foreach net $full {
   lappend full_names [$net getName]
 }
-set routes [def_routes $def_out [concat $full_names [dict keys $branches]]]
-set encoder [odb::dbWireEncoder]
-set wired_layers {}
+set tapped_names [dict values $branch_parents]
+set original_routes [def_routes $def_in $tapped_names]
+set ours [concat $full_names $tapped_names [dict keys $branches]]
+
+# markers of a report: layer, box in um and the nets, leaving out those between a branch and the net it joins
+proc report_faults {report ours branch_parents} {
+  set faults {}
+  set same_net 0
+  set count 0
+  set sources {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> text]} {
+      set sources [lmap source $text {regsub {^net:} $source {}}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      incr count
+      lassign $sources first second
+      if {[llength $sources] == 2 && (([dict exists $branch_parents $first] && [dict get $branch_parents $first] eq $second)
+          || ([dict exists $branch_parents $second] && [dict get $branch_parents $second] eq $first))} {
+        incr same_net
+        continue
+      }
+      set mine 0
+      foreach source $sources {
+        if {[lsearch -exact $ours $source] >= 0} {
+          set mine 1
+        }
+      }
+      if {$mine} {
+        lappend faults [list $layer $x1 $y1 $x2 $y2 $sources]
+      }
+    }
+  }
+  close $file
+  if {$count != [router_markers $report]} {
+    utl::error FLW 832 "unparsed markers in $report"
+  }
+  return [list $faults $same_net]
+}
+
+# the box of the change for the checker: its nets' pins, ten rows around
+set box {}
 foreach net $full {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  $encoder begin [odb::dbWire_create $net]
-  lappend wired_layers {*}[encode_route $block $encoder [dict get $routes [$net getName]]]
-  $encoder end
+  set bbox [$net getTermBBox]
+  lappend box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
 }
-dict for {name net} $branches {
-  if {[$net getWire] eq "NULL"} {
-    $encoder begin [odb::dbWire_create $net]
-  } else {
-    $encoder append [$net getWire]
+foreach item $tapped {
+  lassign $item net new before
+  foreach pin $new {
+    set bbox [[[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getBBox]
+    lappend box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
   }
-  lappend wired_layers {*}[encode_route $block $encoder [dict get $routes $name]]
-  $encoder end
 }
+set margin [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set check_box [list [expr {[tcl::mathfunc::min {*}[lmap rect $box {lindex $rect 0}]] - $margin}] \
+  [expr {[tcl::mathfunc::min {*}[lmap rect $box {lindex $rect 1}]] - $margin}] \
+  [expr {[tcl::mathfunc::max {*}[lmap rect $box {lindex $rect 2}]] + $margin}] \
+  [expr {[tcl::mathfunc::max {*}[lmap rect $box {lindex $rect 3}]] + $margin}]]
+utl::info FLW 871 "the checker reads the change's box [um [lrange $check_box 0 1]] to [um [lrange $check_box 2 3]]"
+
+set encoder [odb::dbWireEncoder]
+set bloat [expr {round(0.02 * $dbu)}]
+for {set round 0} {1} {incr round} {
+  file delete -force $def_out $report
+  exec env BYPASS_ROUTE_ITERATIONS=$bypass_route_iterations BYPASS_DEF_IN=$def_in BYPASS_DEF_OUT=$def_out \
+    BYPASS_PLAN=$plan_file BYPASS_DRT_REPORT=$report BYPASS_BLOCKS=$blocks_file \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(PROJECT_ROOT)/flow/scripts/bypass_route.tcl \
+    > $::env(BUILD_DIR)/7_bypass_route_$round.log 2>@ stderr
+  lassign [report_faults $report $ours $branch_parents] faults same_net
+  utl::info FLW 819 "round $round: the route of the change left [llength $faults] violations on its nets\
+    ($same_net between a branch and the net it joins)[expr {[llength $faults] ? ": [lmap fault $faults {lindex $fault 5}]" : ""}]"
+
+  # the wiring of the change: nets routed whole replaced, tapped nets as saved with their branch appended
+  if {![llength $faults]} {
+    set routes [def_routes $def_out [concat $full_names [dict keys $branches]]]
+    set wired_layers {}
+    foreach net $full {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $encoder begin [odb::dbWire_create $net]
+      lappend wired_layers {*}[encode_route $block $encoder [dict get $routes [$net getName]]]
+      $encoder end
+    }
+    dict for {name net} $branches {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $encoder begin [odb::dbWire_create $net]
+      encode_route $block $encoder [dict get $original_routes [$net getName]]
+      $encoder end
+      $encoder append [$net getWire]
+      lappend wired_layers {*}[encode_route $block $encoder [dict get $routes $name]]
+      $encoder end
+    }
+
+    set check_db $::env(BUILD_DIR)/7_bypass_check.odb
+    set check_report $::env(BUILD_DIR)/7_bypass_check_$round.rpt
+    write_db $check_db
+    file delete -force $check_report
+    exec env BYPASS_CHECK_DB=$check_db BYPASS_CHECK_REPORT=$check_report BYPASS_CHECK_BOX=$check_box \
+      openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(PROJECT_ROOT)/flow/scripts/bypass_check.tcl \
+      > $::env(BUILD_DIR)/7_bypass_check_$round.log 2>@ stderr
+    file delete $check_db
+    lassign [report_faults $check_report $ours $branch_parents] faults same_net
+    utl::info FLW 870 "round $round: the router's checker finds [llength $faults] markers on the change's nets\
+      [expr {[llength $faults] ? ": [lmap fault $faults {lindex $fault 5}]" : ""}]"
+    if {![llength $faults]} {
+      break
+    }
+  }
+  if {$round >= 3} {
+    utl::error FLW 869 "the change still breaks [llength $faults] rules after $round rounds"
+  }
+  set blocks [open $blocks_file a]
+  foreach fault $faults {
+    lassign $fault layer x1 y1 x2 y2
+    if {[[[ord::get_db_tech] findLayer $layer] getType] ne "ROUTING"} {
+      continue
+    }
+    puts $blocks [list $layer [expr {round($x1 * $dbu) - $bloat}] [expr {round($y1 * $dbu) - $bloat}] \
+      [expr {round($x2 * $dbu) + $bloat}] [expr {round($y2 * $dbu) + $bloat}]]
+  }
+  close $blocks
+}
+
 set wired_layers [lsort -unique $wired_layers]
 foreach layer $wired_layers {
   if {[lsearch -exact $allowed $layer] < 0} {
@@ -681,7 +762,7 @@ foreach layer $wired_layers {
   }
 }
 utl::info FLW 825 "the change is wired on $wired_layers: [llength $full] nets routed whole, [dict size $branches]\
-  branches on nets that keep their wires"
+  branches on nets that keep their wires, after [expr {$round + 1}] rounds"
 
 # every other net keeps its wires exactly; the tapped nets keep theirs and gain the branch
 set changed {}

@@ -137,6 +137,17 @@ foreach net [$block getNets] {
 }
 utl::info FLW 865 "$held nets held as special wiring with [llength [concat {*}[dict values $patches]]] patches, [llength $routed] nets to route: $routed"
 
+# places where an earlier round of the change broke a rule, blocked on their layer
+set blocks [open $::env(BYPASS_BLOCKS)]
+set blocked 0
+while {[gets $blocks line] >= 0} {
+  lassign $line layer x1 y1 x2 y2
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+  incr blocked
+}
+close $blocks
+utl::info FLW 868 "$blocked places blocked"
+
 # the lowest layers only
 set_routing_layers -signal $::env(BYPASS_ROUTING_LAYERS) -clock $::env(BYPASS_ROUTING_LAYERS)
 global_route -verbose
