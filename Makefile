@@ -550,3 +550,12 @@ bypass_signoff: bypass_synth bypass_eco
 	status=0; signoff run signoff/xpic_$(KIT)_bypass.toml $(RECORD) --out build/signoff/bypass_$(KIT) || status=1; \
 	  $(MAKE) -k KIT=$(KIT) BUILD=$(BYPASS_BUILD) OWN_STAGE=7_bypass \
 	    SPARE_USED_FILE=$(abspath $(BYPASS_BUILD))/7_bypass_spares.txt own_checks || status=1; exit $$status
+
+# the bypass ECO's changed nets over the spare islands; tapped nets show only the wiring that release 1.3 lacks
+.PHONY: bypass_picture
+bypass_picture:
+	ODB=$(BYPASS_BUILD)/7_bypass.odb PLAN=$(BYPASS_BUILD)/7_bypass_plan.txt SPARES=$(BYPASS_BUILD)/7_bypass_spares.txt \
+	  START_ODB=$(abspath $(BYPASS_FROM))/6_final.odb WIRES=$(BYPASS_BUILD)/7_bypass_wires.txt \
+	  $(OPENROAD) scripts/eco_wires.tcl 2>&1 | tee $(BYPASS_BUILD)/7_bypass_wires.log
+	$(PYTHON_EXE) scripts/eco_picture.py $(BYPASS_BUILD)/7_bypass_wires.txt $(BYPASS_BUILD)/7_bypass_changes.png \
+	  "$(DESIGN_NAME)_$(KIT) $(RUN_NAME) bypass ECO: changed nets"
