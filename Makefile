@@ -549,7 +549,9 @@ bypass_signoff: bypass_synth bypass_eco
 	  ln -sfn $(abspath $(BYPASS_FROM))/$$file $(BYPASS_BUILD)/$$file; done
 	status=0; signoff run signoff/xpic_$(KIT)_bypass.toml $(RECORD) --out build/signoff/bypass_$(KIT) || status=1; \
 	  $(MAKE) -k KIT=$(KIT) BUILD=$(BYPASS_BUILD) OWN_STAGE=7_bypass \
-	    SPARE_USED_FILE=$(abspath $(BYPASS_BUILD))/7_bypass_spares.txt own_checks || status=1; exit $$status
+	    SPARE_USED_FILE=$(abspath $(BYPASS_BUILD))/7_bypass_spares.txt own_checks || status=1; \
+	  $(PYTHON_EXE) scripts/compare_lef_pins.py $(BYPASS_FROM)/views/$(DESIGN_NAME).lef \
+	    $(BYPASS_BUILD)/views/$(DESIGN_NAME).lef || status=1; exit $$status
 
 # the bypass ECO's changed nets over the spare islands; tapped nets show only the wiring that release 1.3 lacks
 .PHONY: bypass_picture

@@ -1,7 +1,7 @@
-# bypass on the IHP spare pool. The spare flop's Q is the register. Each island has two and2, so two of the
-# fold's four registers take an and2 behind a local inverter of the register and the other two a nor2 of their
-# inverted data (an inverter, or a nand2 with both inputs on the data); the update start takes a nor2 of its
-# inverted data as well.
+# bypass on the IHP spare pool. The spare flop's Q is the register. The fold's y registers hold the quadrant
+# decodes 01 and 10 and their or; gating the two decodes at their drivers zeroes all three, so the or's own data
+# net, whose pin sits beside a held wire that no route of the change could clear, stays as saved. The x
+# register, the nor of the decodes, takes a nor2 of its inverted data, and so does the update start.
 set bypass_flop_output Q
 
 # the route gives up after this many iterations, since the held nets leave it nothing to rip up
@@ -26,12 +26,10 @@ set bypass_groups {
     anchors {sincos/pipeline[0].x* sincos/pipeline[0].y*}
     gates {
       {bypass_low inv {A {flop}}}
-      {fold_x and2 {A {d} B {gate bypass_low}} sincos/pipeline[0].x*}
-      {fold_y_low_data_low nand2 {A {d sincos/pipeline[0].y[0]*} B {d sincos/pipeline[0].y[0]*}}}
-      {fold_y_low nor2 {A {gate fold_y_low_data_low} B {flop}} sincos/pipeline[0].y[0]*}
-      {fold_y_mid and2 {A {d} B {gate bypass_low}} sincos/pipeline[0].y[14]*}
-      {fold_y_high_data_low inv {A {d sincos/pipeline[0].y[15]*}}}
-      {fold_y_high nor2 {A {gate fold_y_high_data_low} B {flop}} sincos/pipeline[0].y[15]*}
+      {fold_y_mid and2 {A {source} B {gate bypass_low}} {drive sincos/pipeline[0].y[14]*}}
+      {fold_y_high and2 {A {source} B {gate bypass_low}} {drive sincos/pipeline[0].y[15]*}}
+      {fold_x_data_low inv {A {d sincos/pipeline[0].x*}}}
+      {fold_x nor2 {A {gate fold_x_data_low} B {flop}} sincos/pipeline[0].x*}
     }
   }
 }

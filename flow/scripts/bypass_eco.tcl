@@ -165,10 +165,11 @@ proc endpoint_slacks {label flops} {
 set split_flops {}
 dict for {group spec} $bypass_groups {
   foreach gate [dict get $spec gates] {
-    if {[llength $gate] > 3} {
-      foreach flop [find_flops $block [lindex $gate 3]] {
-        lappend split_flops $flop
-      }
+    set target [lindex $gate 3]
+    if {[lindex $target 0] eq "drive"} {
+      lappend split_flops [lindex [find_flops $block [lindex $target 1]] 0]
+    } elseif {$target ne ""} {
+      lappend split_flops {*}[find_flops $block $target]
     }
   }
 }
@@ -273,13 +274,18 @@ dict for {group spec} $bypass_groups {
   foreach gate [dict get $spec gates] {
     lassign $gate name kind pins pattern
     if {$pattern eq ""} {
-      lappend expanded [list $name $kind $pins {}]
+      lappend expanded [list $name $kind $pins {} {}]
+      dict incr needed $kind
+      continue
+    }
+    if {[lindex $pattern 0] eq "drive"} {
+      lappend expanded [list $name $kind $pins [lindex [find_flops $block [lindex $pattern 1]] 0] drive]
       dict incr needed $kind
       continue
     }
     set index 0
     foreach flop [find_flops $block $pattern] {
-      lappend expanded [list [expr {$index ? "${name}_$index" : $name}] $kind $pins $flop]
+      lappend expanded [list [expr {$index ? "${name}_$index" : $name}] $kind $pins $flop split]
       dict incr needed $kind
       incr index
     }
@@ -323,11 +329,12 @@ dict for {group spec} $bypass_groups {
     [format %.1f [expr {[distance [dict get $island_centres $choice] $anchor] / double($dbu)}]] um from its anchor\
     at [um $anchor]"
   foreach gate $expanded spare $picks {
-    lassign $gate name kind pins flop
+    lassign $gate name kind pins flop mode
     dict set used [$spare getName] 1
-    dict set gates $name [list $spare $kind $pins $flop $group]
+    dict set gates $name [list $spare $kind $pins $flop $group $mode]
     utl::info FLW 809 "spare [$spare getName] ([[$spare getMaster] getName]) of island $choice is $name\
-      [expr {$flop ne "" ? "ahead of [plain [$flop getName]]/D" : ""}]"
+      [expr {$mode eq "split" ? "ahead of [plain [$flop getName]]/D" : $mode eq "drive" ?
+        "driving the data net of [plain [$flop getName]] in place of its driver" : ""}]"
   }
 }
 
@@ -345,28 +352,45 @@ foreach flop_split $split_flops {
   dict set data_nets [$flop_split getName] [[data_pin $flop_split] getNet]
 }
 
+# a gate that drives a register's data net takes that net over from its driver, which moves to a net of its own
+set source_nets {}
 foreach name [dict keys $gates] {
-  lassign [dict get $gates $name] spare kind
+  lassign [dict get $gates $name] spare kind pins gate_flop group mode
   $spare setDoNotTouch 0
   if {$kind ne "flop"} {
     set output [output_pin $spare]
     if {[$output getNet] ne "NULL"} {
       utl::error FLW 810 "spare [$spare getName] drives a net"
     }
-    set net [odb::dbNet_create $block bypass_$name]
+    if {$mode eq "drive"} {
+      set net [dict get $data_nets [$gate_flop getName]]
+      set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+      if {[llength $drivers] != 1} {
+        utl::error FLW 834 "[plain [$net getName]] has [llength $drivers] drivers"
+      }
+      set source [odb::dbNet_create $block bypass_${name}_source]
+      [lindex $drivers 0] disconnect
+      [lindex $drivers 0] connect $source
+      dict set source_nets $name $source
+      utl::info FLW 835 "[plain [[[lindex $drivers 0] getInst] getName]] moves from [plain [$net getName]] to\
+        bypass_${name}_source"
+    } else {
+      set net [odb::dbNet_create $block bypass_$name]
+    }
     $output connect $net
     dict set gate_nets $name $net
   }
 }
 
-proc signal_net {signal gate_flop gate_island} {
+proc signal_net {signal gate_name gate_flop gate_island} {
   upvar #0 block block gate_nets gate_nets flop_net flop_net data_nets data_nets reset_nets reset_nets \
-    island_centres island_centres
+    island_centres island_centres source_nets source_nets
   lassign $signal kind value
   switch $kind {
     net { return [find_net $block $value] }
     gate { return [dict get $gate_nets $value] }
     flop { return $flop_net }
+    source { return [dict get $source_nets $gate_name] }
     d {
       if {$value eq ""} {
         return [dict get $data_nets [$gate_flop getName]]
@@ -398,13 +422,13 @@ proc signal_net {signal gate_flop gate_island} {
 
 set island_of {}
 dict for {name gate} $gates {
-  lassign $gate spare kind pins gate_flop group
+  lassign $gate spare kind pins gate_flop group mode
   regexp {^spare_(\d+)_} [$spare getName] -> island
   foreach {pin signal} $pins {
     if {[lindex $signal 0] eq "tie"} {
       continue
     }
-    set net [signal_net $signal $gate_flop $island]
+    set net [signal_net $signal $name $gate_flop $island]
     set iterm [$spare findITerm $pin]
     if {$iterm eq "NULL"} {
       utl::error FLW 813 "[$spare getName] has no pin $pin"
@@ -413,7 +437,7 @@ dict for {name gate} $gates {
     $iterm connect $net
     utl::info FLW 814 "[$spare getName]/$pin ($name) on [plain [$net getName]]"
   }
-  if {$gate_flop ne ""} {
+  if {$mode eq "split"} {
     set iterm [data_pin $gate_flop]
     $iterm disconnect
     $iterm connect [dict get $gate_nets $name]
@@ -473,15 +497,14 @@ foreach net [$block getNets] {
   }
 }
 
-set plan_file $::env(BUILD_DIR)/7_bypass_plan.txt
-set plan [open $plan_file w]
-foreach net $full {
-  puts $plan [list full [$net getName]]
-  utl::info FLW 817 "[plain [$net getName]] routed whole: [llength [$net getITerms]] pins, wired before on\
-    [expr {[dict exists $start_pins [$net getName]] ? [net_layers $net] : "nothing (new)"}]"
-}
+# each tapped net's existing pins, nearest the new ones first: the branch starts at the first, and moves to the
+# next when the router's checker finds the net shorting itself there (a branch via beside the net's own via on
+# a pin with a single access point, seen on IHP)
 set branch 0
 set branches {}
+set tap_pins {}
+set tap_choice {}
+set tap_new {}
 foreach item $tapped {
   lassign $item net new before
   set x 0
@@ -492,22 +515,39 @@ foreach item $tapped {
     set y [expr {$y + $py}]
   }
   set centre [list [expr {$x / [llength $new]}] [expr {$y / [llength $new]}]]
-  set best {}
+  set candidates {}
   foreach pin $before {
     lassign [[[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getAvgXY] ok px py
-    set gap [distance [list $px $py] $centre]
-    if {$best eq "" || $gap < [lindex $best 1]} {
-      set best [list $pin $gap]
-    }
+    lappend candidates [list $pin [distance [list $px $py] $centre]]
   }
   set name bypass_branch_$branch
   incr branch
   dict set branches $name $net
-  puts $plan [concat [list tap [$net getName] $name] [lindex $best 0] {*}$new]
-  utl::info FLW 818 "[plain [$net getName]] keeps its wires on [net_layers $net]: branch from\
-    [plain [join [lindex $best 0] /]] to [llength $new] new pins"
+  dict set tap_pins $name [lmap candidate [lsort -integer -index 1 $candidates] {lindex $candidate 0}]
+  dict set tap_choice $name 0
+  dict set tap_new $name $new
 }
-close $plan
+
+set plan_file $::env(BUILD_DIR)/7_bypass_plan.txt
+proc write_plan {} {
+  upvar #0 plan_file plan_file full full branches branches tap_pins tap_pins tap_choice tap_choice tap_new tap_new
+  set plan [open $plan_file w]
+  foreach net $full {
+    puts $plan [list full [$net getName]]
+  }
+  dict for {name net} $branches {
+    set pin [lindex [dict get $tap_pins $name] [dict get $tap_choice $name]]
+    puts $plan [concat [list tap [$net getName] $name] $pin {*}[dict get $tap_new $name]]
+    utl::info FLW 818 "[plain [$net getName]] keeps its wires on [net_layers $net]: branch from\
+      [plain [join $pin /]] to [llength [dict get $tap_new $name]] new pins"
+  }
+  close $plan
+}
+foreach net $full {
+  utl::info FLW 817 "[plain [$net getName]] routed whole: [llength [$net getITerms]] pins, wired before on\
+    [expr {[dict exists $start_pins [$net getName]] ? [net_layers $net] : "nothing (new)"}]"
+}
+write_plan
 
 # the routed nets' wiring from the DEF: paths of layer, points, vias and patches
 proc def_routes {def names} {
@@ -610,6 +650,99 @@ proc encode_route {block encoder tokens} {
   return $layers
 }
 
+# cut shapes of a via placed at a point
+proc via_cuts {via x y} {
+  set cuts {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+      lappend cuts [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $cuts
+}
+
+proc find_any_via {block name} {
+  set via [[ord::get_db_tech] findVia $name]
+  if {$via eq "NULL"} {
+    set via [$block findVia $name]
+  }
+  return $via
+}
+
+# the cuts of a route as the DEF gives it
+proc route_cuts {block tokens} {
+  set cuts {}
+  set x ""
+  set y ""
+  for {set index 0} {$index < [llength $tokens]} {incr index} {
+    set token [lindex $tokens $index]
+    if {$token eq "("} {
+      lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 2}]] px py
+      if {$px ne "*"} {
+        set x $px
+      }
+      if {$py ne "*"} {
+        set y $py
+      }
+    } elseif {$token eq "RECT"} {
+      incr index 5
+    } elseif {![regexp {^[-0-9*()]} $token] && $token ni {NEW TAPER +} && $x ne ""} {
+      set via [find_any_via $block $token]
+      if {$via ne "NULL"} {
+        lappend cuts {*}[via_cuts $via $x $y]
+      }
+    }
+  }
+  return $cuts
+}
+
+# A branch that starts at a pin with a single access point lands its via beside the net's own via there, and the
+# two cuts overlap (IHP). Such a path, a lone via at a point, is left out: the branch's wire above lies on the
+# net's own via.
+proc drop_shared_vias {block tokens cuts} {
+  set paths {}
+  set path {}
+  foreach token $tokens {
+    if {$token eq "NEW"} {
+      lappend paths $path
+      set path {}
+    } else {
+      lappend path $token
+    }
+  }
+  lappend paths $path
+  set kept {}
+  set dropped 0
+  foreach path $paths {
+    set drop 0
+    if {[llength $path] == 6 && [lindex $path 1] eq "(" && [lindex $path 4] eq ")"} {
+      set via [find_any_via $block [lindex $path 5]]
+      if {$via ne "NULL"} {
+        foreach cut [via_cuts $via [lindex $path 2] [lindex $path 3]] {
+          lassign $cut layer x1 y1 x2 y2
+          foreach other $cuts {
+            lassign $other other_layer ox1 oy1 ox2 oy2
+            if {$layer eq $other_layer && $x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+              set drop 1
+            }
+          }
+        }
+      }
+    }
+    if {$drop} {
+      incr dropped
+    } else {
+      if {[llength $kept]} {
+        lappend kept NEW
+      }
+      lappend kept {*}$path
+    }
+  }
+  return [list $kept $dropped]
+}
+
 # the route, in a session of its own, then the router's checker run afresh on the spliced layout over the
 # change: a marker on the change's nets in either is blocked on its layer and the change is routed again, up to
 # three times. The checker finds corner spacing to held wires that the route itself passes (two M2 faults
@@ -642,7 +775,7 @@ proc report_faults {report ours branch_parents} {
   set file [open $report]
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> text]} {
-      set sources [lmap source $text {regsub {^net:} $source {}}]
+      set sources [lmap source [regexp -all -inline {\S+} $text] {regsub {^net:} $source {}}]
     } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
       incr count
       lassign $sources first second
@@ -720,8 +853,13 @@ for {set round 0} {1} {incr round} {
       $encoder begin [odb::dbWire_create $net]
       encode_route $block $encoder [dict get $original_routes [$net getName]]
       $encoder end
+      lassign [drop_shared_vias $block [dict get $routes $name] \
+        [route_cuts $block [dict get $original_routes [$net getName]]]] branch_tokens dropped
+      if {$dropped} {
+        utl::info FLW 874 "$name: $dropped vias on [plain [$net getName]]'s own vias left out"
+      }
       $encoder append [$net getWire]
-      lappend wired_layers {*}[encode_route $block $encoder [dict get $routes $name]]
+      lappend wired_layers {*}[encode_route $block $encoder $branch_tokens]
       $encoder end
     }
 
@@ -743,6 +881,19 @@ for {set round 0} {1} {incr round} {
   if {$round >= 3} {
     utl::error FLW 869 "the change still breaks [llength $faults] rules after $round rounds"
   }
+  dict for {name net} $branches {
+    foreach fault $faults {
+      if {[lindex $fault 5] eq [list [$net getName]]} {
+        if {[dict get $tap_choice $name] + 1 >= [llength [dict get $tap_pins $name]]} {
+          utl::error FLW 872 "[plain [$net getName]] shorts itself at every pin that a branch can start from"
+        }
+        dict incr tap_choice $name
+        utl::info FLW 873 "[plain [$net getName]] shorts itself at its branch, which moves to the next pin"
+        break
+      }
+    }
+  }
+  write_plan
   set blocks [open $blocks_file a]
   foreach fault $faults {
     lassign $fault layer x1 y1 x2 y2
