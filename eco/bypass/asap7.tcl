@@ -5,6 +5,9 @@ set bypass_flop_output QN
 # the route gives up after this many iterations, since the held nets leave it nothing to rip up
 set bypass_route_iterations 12
 
+# loads that a net may reach when the change adds one (0: no limit)
+set bypass_max_fanout 0
+
 # spares passed over, by name pattern
 set bypass_avoid {}
 

@@ -7,7 +7,11 @@ set bypass_flop_output Q
 # the route gives up after this many iterations, since the held nets leave it nothing to rip up
 set bypass_route_iterations 12
 
+# loads that a net may reach when the change adds one: the kit's Liberty limits fanout to 8
+set bypass_max_fanout 8
+
 # spares passed over, by name pattern
+# island 06, under control's clock and signal wires, left pins that no route of the change reached (ihp-bypass-1)
 set bypass_avoid {spare_06_*}
 
 # groups of spares, each taken from the nearest island with every kind free, nearest to the anchor cells

@@ -116,6 +116,10 @@ proc output_pin {inst} {
   utl::error FLW 805 "[$inst getName] has no output"
 }
 
+proc net_loads {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+
 proc pin_names {net} {
   set names {}
   foreach iterm [$net getITerms] {
@@ -402,7 +406,7 @@ proc signal_net {signal gate_name gate_flop gate_island} {
       set best {}
       foreach item $reset_nets {
         lassign $item net polarity
-        if {$polarity != $value} continue
+        if {$polarity != $value || ($::bypass_max_fanout && [net_loads $net] >= $::bypass_max_fanout)} continue
         foreach iterm [$net getITerms] {
           lassign [$iterm getAvgXY] ok x y
           set gap [distance [list $x $y] [dict get $island_centres $gate_island]]
@@ -526,6 +530,17 @@ foreach item $tapped {
   dict set tap_pins $name [lmap candidate [lsort -integer -index 1 $candidates] {lindex $candidate 0}]
   dict set tap_choice $name 0
   dict set tap_new $name $new
+}
+
+# the kit's fanout limit holds for every net that gains a pin
+if {$bypass_max_fanout} {
+  foreach item $tapped {
+    set net [lindex $item 0]
+    if {[net_loads $net] > $bypass_max_fanout} {
+      utl::error FLW 836 "[plain [$net getName]] has [net_loads $net] loads, over the kit's fanout limit of\
+        $bypass_max_fanout"
+    }
+  }
 }
 
 set plan_file $::env(BUILD_DIR)/7_bypass_plan.txt
