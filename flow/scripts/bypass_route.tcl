@@ -53,8 +53,22 @@ while {[gets $plan line] >= 0} {
 close $plan
 
 # every other net held: its wires become special wires, which the router takes as fixed shapes
+# A held net with a non-default rule keeps the rule's wider spacing: its shapes on each layer where the rule
+# spaces wider than the layer are widened by the difference, so that the change keeps the rule's distance from
+# them (the IHP clock trunks' 0.42 um on Metal3, against the layer's 0.21 um: seven markers of the router probe
+# in the first release-1.4 build).
 proc hold_net {net} {
   set wire [$net getWire]
+  set rule [$net getNonDefaultRule]
+  set widen {}
+  if {$rule ne "NULL"} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+        dict set widen [$layer getName] [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+      }
+    }
+  }
   if {$wire ne "NULL"} {
     set special [odb::dbSWire_create $net ROUTED]
     set paths [odb::new_dbWirePathItr]
@@ -71,8 +85,19 @@ proc hold_net {net} {
             set via [$shape getVia]
           }
           odb::dbSBox_create $special $via $x $y NONE
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [dict exists $widen [$layer getName]]} {
+              set extra [dict get $widen [$layer getName]]
+              odb::dbSBox_create $special $layer [expr {$x + [$box xMin] - $extra}] [expr {$y + [$box yMin] - $extra}] \
+                [expr {$x + [$box xMax] + $extra}] [expr {$y + [$box yMax] + $extra}] NONE
+            }
+          }
         } else {
-          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          set layer [$shape getTechLayer]
+          set extra [expr {[dict exists $widen [$layer getName]] ? [dict get $widen [$layer getName]] : 0}]
+          odb::dbSBox_create $special $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+            [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}] NONE
         }
       }
     }
