@@ -6,8 +6,7 @@ A second reading of the plan added three cases (R2-1 to R2-3), and a review of t
 added DR-9, DR-10 and R3-1 to R3-10, and a review of release 1.0 added R4-1 to R4-3, and a review of the area recovery added R5-1 and R5-2, and a review of the plan for spare cells and the bypass
 change added R6-1 to R6-4. Each
 finding below has a failing case that was shown, the fix that the specification now carries, and the test or
-run that covers it, except R6-3 and R6-4: they concern the bypass change that is to follow release 1.3, which
-is not made yet, so their fix stands in the plan only and no test or run covers them so far.
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +290,11 @@ is not made yet, so their fix stands in the plan only and no test or run covers 
      - The plan makes the bypass at the CORDIC's fold, which under ``bypass`` starts from a zero vector, so
        sine and cosine are 0 and z = m exactly, with one gate at the LMS start; the patched RTL changes the
        same registers and gates as the layout change.
-     - Not covered in release 1.3: the bypass change that follows it, which is not made yet, is to carry the
-       bench runs of the patched RTL, the equivalence check of the changed netlist and its timing at sign-off.
+     - Release 1.4 (run release-1.4): bench run ``test=bypass`` of the patched RTL against the patched model on
+       both levels (bypass set and cleared in mid-traffic with updates in flight, with freeze and tap clear,
+       through a reset), coverage and mutants of the patched RTL, the equivalence and RTL checks of each
+       level's changed netlist, and its timing at sign-off at every corner. On IHP the gating point moved to
+       the fold's quadrant decodes (run ihp-bypass-1), with the same registers and function.
    * - R6-4
      - medium
      - The ECO stage's incremental route moved an untouched net in an exercise (1 of 39,058), and the router
@@ -301,9 +303,11 @@ is not made yet, so their fix stands in the plan only and no test or run covers 
      - The plan confines the change's routing to the lowest layers it needs, holds every other net as saved,
        lists the layers above under ``[frozen]`` so that sign-off proves them unchanged, and runs the router
        probe on the changed database.
-     - Not covered in release 1.3: the bypass change that follows it, which is not made yet, is to carry the
-       ``[frozen]`` check of each changed level, the stage's count of untouched nets with other wires (0) and
-       the router probe.
+     - Release 1.4 (run release-1.4): the ``[frozen]`` check of ``xpic_asap7_bypass`` and ``xpic_ihp_bypass``
+       (base layers, placement, clock tree, ports, pins, pin order and outline of release 1.3, and every layer
+       from V3 and Via3 up), the stage's count of untouched nets with other wires (0 on both levels), and the
+       router probe of each changed database. Runs asap7-bypass-1 and ihp-bypass-1 show the faults that led to
+       the stage's held patches and its check of the spliced layout.
 
 The budget reviewer's estimate of the complex-product stage (Booth tree and a 25-bit add in one cycle at the
 ASAP7 slow corner) was not a fault. The MAC units keep products and accumulators in carry-save form, so that

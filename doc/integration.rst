@@ -9,7 +9,9 @@ register, so the top sees only register-to-pin and pin-to-register paths.
 
 The two levels differ in their number of taps, TAPS, which sets the number of lanes of six taps each. Both
 have the same ports, pin order and layers. The figures below come from release 1.3 (run release-1.3, commit
-159b6e6), which adds a spare pool to the base layers of both (Spare pool below), at the ASAP7 outline refrozen for the netlist with its constants folded, and each table names its
+159b6e6) and hold for release 1.4 as well, which adds one configuration bit on metal alone and puts one spare
+flop of each level to work as its register (Bypass below).
+Release 1.3 adds a spare pool to the base layers of both (Spare pool below), at the ASAP7 outline refrozen for the netlist with its constants folded, and each table names its
 run. Release 1.0 (commit 71827d7) had an ASAP7 outline of 149.040 x 74.520 um; its figures are in
 runs/release-1.0.
 
@@ -475,6 +477,95 @@ IHP
 
 .. include:: generated/spares_ihp.rst
 
+Bypass (release 1.4)
+--------------------
+
+Release 1.4 adds one configuration register, ``bypass``, on both levels. While it is 1 the canceller adds nothing
+to the main symbol (z = m), decision and error are formed from z as before, no LMS update starts and the taps
+are kept, so a chip can turn the canceller off while the link to the companion polarization is retrained and
+resume adaptation from the same taps. The specification (Configuration packets, Bypass) gives the behaviour
+and doc/interface.rst the register tables of both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Written by
+     - Reset value
+     - Release
+   * - bypass
+     - 1
+     - taken packet, ``main_in_q[8]``
+     - 0
+     - 1.4 (``main_in_q[8]`` is reserved in 1.3)
+
+The change is made on metal alone, on the spare pool of release 1.3's routed database, so the base layers,
+the placement, the clock tree, the ports, the pin shapes and order, the outline and every layer from V3 (ASAP7)
+or Via3 (IHP) up are those of release 1.3; sign-off's ``[frozen]`` check proves them unchanged (run
+release-1.4). A chip team re-orders these masks of the macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Masks changed against release 1.3
+     - Unchanged
+     - Run
+   * - ``xpic_asap7``
+     - M1, V1, M2, V2, M3
+     - every base layer, V3 to M9
+     - release-1.4
+   * - ``xpic_ihp``
+     - Metal1, Via1, Metal2, Via2, Metal3
+     - every base layer, Via3 to TopMetal2
+     - release-1.4
+
+The ECO stage (flow/scripts/bypass_eco.tcl, with the level's recipe in eco/bypass/) chose these spares from the
+islands nearest their loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Island
+     - Cells
+     - Function
+   * - ``xpic_asap7``
+     - 15, beside control
+     - ``spare_15_flop_1``; ``inv_0``, ``inv_1``, ``and2_0``, ``and2_1``, ``ao22_0``
+     - the ``bypass`` register with its hold loop (AO22 of the configuration enable) and reset, and the AND2
+       ahead of ``control/update_stage[2]``
+   * - ``xpic_asap7``
+     - 14 and 21, by the CORDIC's fold
+     - ``spare_14_and2_0``, ``spare_14_and2_1``, ``spare_21_and2_0``, ``spare_21_and2_1``
+     - the four fold registers' data gated by the register's inverted output
+   * - ``xpic_ihp``
+     - 13, by control
+     - ``spare_13_flop_0``; ``and2_0``, ``mux2_0``, ``inv_0``, ``nor2_0``
+     - the ``bypass`` register with its hold loop (mux2 on the configuration enable) and reset, and the nor2
+       ahead of ``control/update_stage[2]``
+   * - ``xpic_ihp``
+     - 12, the nearest to the fold (116 um)
+     - ``spare_12_inv_0``, ``inv_1``, ``and2_0``, ``and2_1``, ``nor2_0``
+     - the fold's two quadrant decodes gated at their drivers, which zeroes the three y registers, and the x
+       register's data gated
+
+Every other spare of the pool stays tied and open. The floorplan check takes the spares in use from the stage's
+list and holds them to the pool's flop and dont_touch rules only.
+
+The used spare flop stays on its scan chain in its place, so the chain order is that of release 1.3, but the
+flop now holds ``bypass`` and a pattern generator must read the release-1.4 netlist. The LEF abstract's pins
+are those of release 1.3 (``compare_lef_pins.py``, part of ``make signoff``).
+
+The hand-off views of release 1.4 are written from the changed database and checked as those of release 1.3
+(run release-1.4). Only internal nets changed, so the ports' timing barely moved: against release 1.3's views,
+the largest change of any Liberty value is 0.12 ps on ASAP7 and 0.67 ps on IHP, in the setup and hold
+constraints of ``instance_id``, whose boundary register sits beside control (scripts/liberty_delta.py). The
+clock insertion and skew at the registers, the views' match with the routed block (within 3.86 ps and 1.38 ps)
+and the hand-off SDC (within 0.001 ps) read as in release 1.3, so the tables of these notes hold for both
+releases. A top takes release 1.4's netlist and SPEF in full: they carry the change's cells and wires.
+
 Known limits
 ------------
 
@@ -486,9 +577,9 @@ compare into the enables of tap-bank clock gates; with the strap registered it s
 ps in asap7-route-10). A top that times the block flat from the hand-off netlist and SPEF has only that margin
 for larger derates or uncertainty than the block's constraints.
 
-The spare pool has not carried a change yet. A change that uses it is made on metal alone, on the release's
-routed database, and the masks it changes must be ordered again; the spare flops are on the chains, so a
-pattern generator must take the chain order of the changed netlist.
+The spare pool has carried one change, the bypass of release 1.4, which took 10 of its cells on each level.
+A further change is made the same way, on metal alone, on the release's routed database, and the masks it
+changes must be ordered again.
 
 The ASAP7 views of mode ``shift`` need the corrected sequential Liberty described under Test. The block's power
 leaves out glitches, and its drop was computed with every supply pin held at the ideal supply, as described

@@ -513,6 +513,57 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 506,920
      - 66.3%
+   * - asap7-bypass-1
+     - 3b5d527 to e0053bd, the bypass change on release-1.3's routed database
+     - change routed on M1 to M3, sign-off (fail: M2 and M3 corner spacing, then the record alone)
+     - +0.0182
+     - 0
+     - +0.0035
+     - 0
+     - 1, then 0
+     - 5,820
+     - 64.2%
+   * - ihp-bypass-1
+     - 3b5d527 to d3ec6a9, the bypass change on release-1.3's routed database, eight attempts
+     - change routed on Metal1 to Metal3 in attempt 8 (18, 3, 1 and 1 markers before), sign-off of d3ec6a9
+       (fail: fanout 9 of 8, and the record)
+     - +0.0359
+     - 0
+     - +0.0370
+     - 0
+     - 0
+     - 506,920
+     - 66.3%
+   * - release-1.4 (``xpic_asap7_bypass``)
+     - 9ae9e55 built in a clean clone from synthesis, released as e286925
+     - release-1.3 rebuilt, the change, sign-off and ``--release`` of both configurations (pass), router probe 0
+       markers
+     - +0.0182
+     - 0
+     - +0.0035
+     - 0
+     - 0
+     - 5,820
+     - 64.2%
+   * - release-1.4 (``xpic_ihp_bypass``)
+     - 9ae9e55 built in a clean clone from synthesis, released as e286925
+     - release-1.3 rebuilt, the change, sign-off and ``--release`` of both configurations (pass), router probe 0
+       markers
+     - +0.0399
+     - 0
+     - +0.0369
+     - 0
+     - 0
+     - 506,920
+     - 66.3%
+
+Release 1.4 is the run release-1.4: both levels from synthesis in one clean clone of commit 9ae9e55, which
+builds release 1.3 exactly and then the bypass change on its routed databases, on spare cells and the lowest
+three metal layers (findings R6-3 and R6-4). All four ``signoff run --release`` pass at e286925, which adds
+the records of the two bypass configurations to runs/signoff.csv (record in the folder release-1.4). The
+trials before it, asap7-bypass-1 and ihp-bypass-1, decided how the change's route holds the other nets and is
+checked; a first build of the release at 8a8c01c read 7 markers of the router probe on IHP, which decided that
+the held clock trunks keep their rule's spacing.
 
 Release 1.3 is the run release-1.3: both levels from synthesis in one clean clone of commit 0790e8f, which puts
 a pool of spare cells into the base layers (28 islands of 15 cells on ASAP7, 18 on IHP) and counts it in the
