@@ -105,6 +105,11 @@ parasitics was read:
     [INFO FLW-0825] the change is wired on Metal1 Metal2 Metal3: 20 nets routed whole, 4 branches on nets that keep their wires, after 1 rounds
     [INFO FLW-0827] 0 of 31822 untouched nets have other wires after the change ; 4 tapped nets keep every wire of their own
 
+Nets routed whole, with their pin count and the layers they were wired on in release 1.3 (``FLW-0817``):
+
+- ``xpic_asap7``: ``bypass_bypass_true`` (2 pins, new), ``bypass_enable_low`` (2 pins, new), ``bypass_fold_x`` (2 pins, new), ``bypass_fold_y_high`` (2 pins, new), ``bypass_fold_y_high_1`` (2 pins, new), ``bypass_fold_y_low`` (2 pins, new), ``bypass_hold`` (2 pins, new), ``bypass_packet_bit`` (2 pins, new), ``bypass_update_start`` (2 pins, new), ``control/_120_`` (2 pins, M1 M2 M3), ``sincos/_0302_`` (2 pins, M1 M2), ``sincos/_0303_`` (2 pins, M1 M2 M3), ``sincos/_0621_`` (3 pins, M1 M2 M3), ``sincos/_0622_`` (2 pins, M1 M2 M3), ``spare_14_lo_2`` (7 pins, M1 M2 M3), ``spare_14_lo_3`` (6 pins, M1 M2 M3), ``spare_15_lo_0`` (8 pins, M1 M2 M3), ``spare_15_lo_1`` (5 pins, M1 M2 M3), ``spare_15_lo_2`` (7 pins, M1 M2 M3), ``spare_15_lo_3`` (4 pins, M1 M2 M3), ``spare_21_lo_2`` (7 pins, M1 M2 M3), ``spare_21_lo_3`` (6 pins, M1 M2 M3).
+- ``xpic_ihp``: ``bypass_bypass_low`` (3 pins, new), ``bypass_fold_x`` (2 pins, new), ``bypass_fold_x_data_low`` (2 pins, new), ``bypass_fold_y_high_source`` (2 pins, new), ``bypass_fold_y_mid_source`` (2 pins, new), ``bypass_hold`` (2 pins, new), ``bypass_packet_bit`` (2 pins, new), ``bypass_update_data_low`` (2 pins, new), ``bypass_update_start`` (2 pins, new), ``control/_040_`` (2 pins, Metal1 Metal2 Metal3), ``sincos/_300_`` (2 pins, Metal1 Metal2), ``sincos/_301_`` (4 pins, Metal1 Metal2 Metal3), ``sincos/_302_`` (4 pins, Metal1 Metal2 Metal3), ``spare_12_lo_1`` (5 pins, Metal1 Metal2 Metal3), ``spare_12_lo_2`` (7 pins, Metal1 Metal2), ``spare_12_lo_3`` (4 pins, Metal1 Metal2 Metal3), ``spare_13_lo_0`` (5 pins, Metal1 Metal2 Metal3), ``spare_13_lo_1`` (7 pins, Metal1 Metal2 Metal3), ``spare_13_lo_2`` (7 pins, Metal1 Metal2 Metal3), ``spare_13_lo_3`` (5 pins, Metal1 Metal2 Metal3).
+
 The stage counts the nets whose wires differ from the start database among those that the change does not
 touch (``FLW-0827``), and checks that each tapped net keeps every wire of its own. The router's checker reads
 the spliced layout over the change's box (``FLW-0870``); on ASAP7 its first round found the two M2 corner-spacing faults of asap7-bypass-1 again, beside the clock net
