@@ -29,7 +29,8 @@ exit 2, on the record alone: ``signoff run`` passed release 1.3's configuration 
 every figure within the record's 2% of release-1.3's) and failed the bypass configuration only on its record,
 since runs/signoff.csv had no row for it yet (28 and 29 checks passed); the own checks of both databases passed.
 The ``--record`` runs of the bypass configurations (28 and 29 passed, record not applicable; 9 and 8 minutes)
-wrote their figures to runs/signoff.csv.
+wrote their figures to runs/signoff.csv. The ``--release`` runs took 4.5 and 5 minutes on IHP, one after the
+other, and 16 minutes each on ASAP7, where the two ran at the same time on the same cores.
 
 Verdicts
 --------
