@@ -3,7 +3,6 @@
  "files": [
   "build/bypass/src/rtl/xpic_address_step.sv",
   "build/bypass/src/rtl/xpic_booth_encoder.sv",
-  "build/bypass/src/rtl/xpic_booth_multiplier.sv",
   "build/bypass/src/rtl/xpic_booth_partial_products.sv",
   "build/bypass/src/rtl/xpic_booth_product_sum.sv",
   "build/bypass/src/rtl/xpic_carry_save_adder.sv",
@@ -58,9 +57,9 @@
   "plusargs": [
    "+test=workload",
    "+test=packets",
-   "+test=reset",
-   "+test=reset_random +verilator+rand+reset+2 +verilator+seed+3",
-   "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
+   "+test=reset +verilator+rand+reset+2 +verilator+seed+6",
+   "+test=reset_random +verilator+rand+reset+2 +verilator+seed+1",
+   "+test=shift",
    "+test=delay",
    "+test=phase",
    "+test=gaps",

@@ -3,7 +3,6 @@
  "files": [
   "rtl/xpic_address_step.sv",
   "rtl/xpic_booth_encoder.sv",
-  "rtl/xpic_booth_multiplier.sv",
   "rtl/xpic_booth_partial_products.sv",
   "rtl/xpic_booth_product_sum.sv",
   "rtl/xpic_carry_save_adder.sv",
@@ -59,8 +58,9 @@
    "+test=workload",
    "+test=packets",
    "+test=reset",
-   "+test=reset_random +verilator+rand+reset+2 +verilator+seed+3",
-   "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
+   "+test=reset_random +verilator+rand+reset+2 +verilator+seed+1",
+   "+test=reset_random +verilator+rand+reset+2 +verilator+seed+6",
+   "+test=shift",
    "+test=delay",
    "+test=phase",
    "+test=gaps",

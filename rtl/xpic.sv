@@ -329,12 +329,23 @@ module xpic #(
     recent_reset <= {recent_reset[8:0], reset};
   end
 
+  // for the checks alone: they hold from the registered reset's first action after power-up, and stand off
+  // while scan_en is high and from then until the next registered reset, since shift leaves every register free
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en)
+      checks_on <= 1'b0;
+    else if (reset)
+      checks_on <= 1'b1;
+  end
+
   // the error rotator scales the error by the exponent it sees at stage 16 and the LMS units capture theirs at
   // stage 14: symbols at least 6 cycles apart keep the register unchanged in between
-  exponent_agreement: assert property (@(posedge clk) disable iff (reset) symbol_stage[16] |-> lms_step_exponent == $past(lms_step_exponent, 2));
+  exponent_agreement: assert property (@(posedge clk) disable iff (reset || scan_en || !checks_on) symbol_stage[16] |-> lms_step_exponent == $past(lms_step_exponent, 2));
 
   // the last tap is written exactly 10 cycles after the error leaves, inside the 13-cycle limit, unless a tap
   // clear or a reset cancels the update first. A random start can only excuse a write, never demand one.
-  error_to_tap_latency: assert property (@(posedge clk) disable iff (reset) $past(error_with_update, 10) |-> last_tap_written || tap_clear || (|recent_clear[8:0]) || (|recent_reset));
+  error_to_tap_latency: assert property (@(posedge clk) disable iff (reset || scan_en || !checks_on) $past(error_with_update, 10) |-> last_tap_written || tap_clear || (|recent_clear[8:0]) || (|recent_reset));
 
 endmodule

@@ -143,7 +143,18 @@ module xpic_error_rotator (
     rotated <= scaled;
   end
 
+  // for the checks alone: they hold from the registered reset's first action after power-up, and stand off
+  // while scan_en is high and from then until the next registered reset, since shift leaves every register free
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en)
+      checks_on <= 1'b0;
+    else if (reset)
+      checks_on <= 1'b1;
+  end
+
   // the packet decoder never lets k below 4, so the scaled error always fits in 21 bits
-  step_exponent_range: assert property (@(posedge clk) disable iff (reset) rotated_enable |-> step_exponent >= 4'd4);
+  step_exponent_range: assert property (@(posedge clk) disable iff (reset || scan_en || !checks_on) rotated_enable |-> step_exponent >= 4'd4);
 
 endmodule

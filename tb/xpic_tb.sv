@@ -82,6 +82,7 @@ module xpic_tb;
   int mismatches;
   int shown;
   int checked;
+  logic shifted;
 
   int pulses;
   int first_pulse;
@@ -121,6 +122,7 @@ module xpic_tb;
 
   task automatic drive(input logic [71:0] word);
     rst_n = word[68];
+    scan_en = word[69];
     main_in_i = word[67:54];
     main_in_q = word[53:40];
     main_in_valid = word[39];
@@ -176,6 +178,7 @@ module xpic_tb;
     newest_sample = -1000;
     worst_latency = 0;
     next_event = 1;
+    shifted = 1'b0;
     wanted = '0;
     for (int i = 0; i < MAX_EVENTS + 1; i++)
       expected[i] = '0;
@@ -228,11 +231,19 @@ module xpic_tb;
           wanted = expected[next_event][70:0];
           next_event++;
         end
-        compare(cycle);
-        if (flags[0])
-          count(cycle);
+        if (!shifted) begin
+          compare(cycle);
+          if (flags[0])
+            count(cycle);
+        end
       end
       drive(stimulus[cycle]);
+
+      // shift leaves every register free, so the outputs are not compared until a reset with scan_en low
+      if (scan_en)
+        shifted = 1'b1;
+      else if (!rst_n)
+        shifted = 1'b0;
       if (flags[0])
         measure(cycle);
     end
