@@ -80,7 +80,7 @@ Ports
      - ``rst_n``
      - 1
      - in
-     - synchronous reset, active low, at least 4 cycles
+     - synchronous reset, active low, at least 4 cycles with ``scan_en`` low
    * - south
      - ``instance_id``
      - 4
@@ -198,8 +198,8 @@ input, since the block has no back-pressure.
    * - Sample write and window read of one entry in the same cycle
      - The read gives the old content. A read in cycle r sees the samples that arrived up to cycle r - 2.
    * - Sample write into an entry of a window whose LMS read is still due
-     - The LMS unit reads the newer sample. In operation this needs more than 7 extra samples during the
-       symbol's loop, or a loop delay above 8, which the register does not hold.
+     - The LMS unit reads the newer sample. In operation this needs more than 8 samples in the symbol's cycles
+       1 to 18, or a loop delay above 8, which the register does not hold.
    * - Tap clear and updates in flight
      - Every tap is zero at the end of the packet's cycle 1. Every write of an earlier symbol at that edge or
        later is cancelled, and the clear wins over a write at the same edge.
@@ -231,5 +231,8 @@ Output values
 
 In the cycle in which a word leaves, ``main_out_valid`` is high. For a symbol, ``main_out_packet`` is low and
 ``decision_valid`` is high, with the decision and error of the same symbol. For a packet,
-``main_out_packet`` is high and ``decision_valid`` stays low. In every other cycle the valids are low and every
-data output holds the value of the last word that left, or zero since the last reset.
+``main_out_packet`` is high and ``decision_valid`` stays low. In every other cycle the valids are low, and
+``main_out_i`` and ``main_out_q`` hold the value of the last word that left, or zero since the last reset.
+``main_out_packet`` holds the flag of the last word that left (zero since the last reset). ``decision_*`` and
+``error_*`` load only when a symbol leaves, and otherwise hold the last symbol's values (zero since the last
+reset).

@@ -232,8 +232,8 @@ packet changes only the symbols that follow it. A tap clear is the exception: it
 in flight from earlier symbols.
 
 A loop delay above 8 would let the samples of a window be overwritten before the LMS units read them, since
-the buffer holds the window, 16 samples of link delay and the 7 samples that arrive during the symbol's own
-loop. The field is therefore clamped at 8.
+the buffer holds the window, 16 samples of link delay and the 8 samples that can arrive during the symbol's
+own loop. The field is therefore clamped at 8.
 
 Bypass
 ~~~~~~
@@ -296,8 +296,8 @@ in every slot and puts a packet only in a slot of the frame overhead that carrie
 An accepted word leaves the east edge in cycle t + 14, with ``main_out_valid`` high for that one cycle. A symbol
 leaves as the corrected symbol z with ``main_out_packet`` low, and with its decision and error on
 ``decision_*`` and ``error_*`` and ``decision_valid`` high in the same cycle. A packet leaves as it came, with
-``main_out_packet`` high, and ``decision_valid`` stays low. Between words every data output holds its last value
-and the valids are low.
+``main_out_packet`` high, ``decision_valid`` stays low, and ``decision_*`` and ``error_*`` keep the last symbol's
+values. Between words every data output and ``main_out_packet`` hold their last values and the valids are low.
 
 Carrier phase
 ~~~~~~~~~~~~~
@@ -329,8 +329,9 @@ older sample in place of the missing one and their taps meet the wrong samples, 
 Alignment recovers once TAPS + 2D further samples have arrived after the gap. A stream that arrives late by a
 whole sample for good shifts every later window by half a symbol, and the taps then adapt to the new alignment.
 
-A sample closer than 3 cycles to the previous one is accepted and written. A burst of more than 7 extra samples
-within a symbol's loop can overwrite an entry of its window before the LMS unit reads it. The LMS unit then
+A sample closer than 3 cycles to the previous one is accepted and written. More than 8 samples in the symbol's
+cycles 1 to 18 can overwrite an entry of its window at D = 8 (more at a shorter loop delay) before the LMS unit
+reads it. The LMS unit then
 uses the newer sample. The reference model follows the buffer cycle by cycle and gives the same result.
 
 Tap reads and writes
@@ -375,7 +376,9 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low. Its minimum length is 4 cycles. Let rst_n be low in cycles F to R - 1
-and high from cycle R.
+and high from cycle R. A reset counts only in cycles with ``scan_en`` low: ``rst_n`` must be low for at least 4
+cycles with ``scan_en`` 0. From the cycle after a cycle with ``scan_en`` high until cycle F + 1 of such a reset,
+every register and east output is free.
 
 .. list-table::
    :header-rows: 1
