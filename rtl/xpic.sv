@@ -329,6 +329,7 @@ module xpic #(
     recent_reset <= {recent_reset[8:0], reset};
   end
 
+`ifndef SYNTHESIS
   // for the checks alone: they hold from the registered reset's first action after power-up, and stand off
   // while scan_en is high and from then until the next registered reset, since shift leaves every register free
   logic checks_on = 1'b0;
@@ -347,5 +348,6 @@ module xpic #(
   // the last tap is written exactly 10 cycles after the error leaves, inside the 13-cycle limit, unless a tap
   // clear or a reset cancels the update first. A random start can only excuse a write, never demand one.
   error_to_tap_latency: assert property (@(posedge clk) disable iff (reset || scan_en || !checks_on) $past(error_with_update, 10) |-> last_tap_written || tap_clear || (|recent_clear[8:0]) || (|recent_reset));
+`endif
 
 endmodule

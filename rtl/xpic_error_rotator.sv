@@ -143,6 +143,7 @@ module xpic_error_rotator (
     rotated <= scaled;
   end
 
+`ifndef SYNTHESIS
   // for the checks alone: they hold from the registered reset's first action after power-up, and stand off
   // while scan_en is high and from then until the next registered reset, since shift leaves every register free
   logic checks_on = 1'b0;
@@ -156,5 +157,6 @@ module xpic_error_rotator (
 
   // the packet decoder never lets k below 4, so the scaled error always fits in 21 bits
   step_exponent_range: assert property (@(posedge clk) disable iff (reset || scan_en || !checks_on) rotated_enable |-> step_exponent >= 4'd4);
+`endif
 
 endmodule

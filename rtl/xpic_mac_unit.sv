@@ -271,6 +271,7 @@ module xpic_mac_unit #(
     acc_carry_i <= total_carry_i;
   end
 
+`ifndef SYNTHESIS
   // for the checks alone: they hold from the registered reset's first action after power-up, and stand off
   // while scan_en is high and from then until the next registered reset, since shift leaves every register free
   logic checks_on = 1'b0;
@@ -285,5 +286,6 @@ module xpic_mac_unit #(
   // the combiner reads the totals in the cycle after the last product, so the gate must hold them until the
   // next symbol's first product
   totals_held: assert property (@(posedge clk) disable iff (reset || scan_en || !checks_on) !product_valid |=> $stable({acc_sum_r, acc_carry_r, acc_sum_i, acc_carry_i}));
+`endif
 
 endmodule
