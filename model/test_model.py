@@ -1,4 +1,5 @@
 import math
+import random
 import sys
 
 import xpic_model as m
@@ -193,6 +194,29 @@ def check_taps_sizes():
         assert len(model.buffer) == taps + 24
 
 
+def check_shift():
+    # scan_en is not read, and a 4-cycle reset after shift leaves the model as after power-up
+    rng = random.Random(7)
+    traffic = [(0, packet(5, k=4, D=1, q=1))]
+    for c in range(0, 200, 3):
+        traffic.append((c, sample(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048))))
+    for c in range(6, 200, 6):
+        traffic.append((c, symbol(rng.randrange(-8192, 8192), rng.randrange(-8192, 8192), phase=rng.randrange(4096))))
+    first, fall = 60, 90
+    events = [(c + 4, fields) for c, fields in traffic if c + 4 < first]
+    for c in range(first, fall):
+        noise = {name: rng.getrandbits(m.WIDTHS[name]) for name in m.INPUTS if name != "rst_n"}
+        events.append((c, noise | {"scan_en": 1}))
+    events += [(c + fall + 4, fields) for c, fields in traffic]
+    reset = list(range(0, 4)) + list(range(70, 75)) + list(range(fall, fall + 4))
+    shifted = m.XpicModel(12, 5)
+    out = [shifted.step(x) for x in stimulus(fall + 240, events, reset)]
+    fresh = m.XpicModel(12, 5)
+    plain = [fresh.step(x) for x in stimulus(240, [(c + 4, fields) for c, fields in traffic])]
+    assert out[fall + 1:] == plain[1:]
+    assert shifted.tap_r == fresh.tap_r and any(shifted.tap_r)
+
+
 def main():
     check_operators()
     worst = check_sincos()
@@ -206,6 +230,7 @@ def main():
     for taps in (6, 12):
         check_window(taps)
     check_taps_sizes()
+    check_shift()
     print(f"model self-test passed, largest sin/cos error {worst:.4f} LSB")
     return 0
 

@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -275,7 +275,7 @@
+@@ -284,7 +284,7 @@
      kinds = [
          dict(k=5, D=0, q=1),
          dict(instance=(case.instance_id + 1) % 16, k=0, D=15, q=7, freeze=1, clear=1),
@@ -9,7 +9,7 @@
          "empty",
          dict(instance=case.instance_id ^ 8, k=4, D=8, q=0, freeze=1),
          dict(k=5, D=0, q=1),
-@@ -559,6 +559,75 @@
+@@ -634,6 +634,75 @@
      return case, []
  
  
@@ -85,16 +85,16 @@
  def corners(trace):
      top20 = (1 << 19) - 1
      counts = defaultdict(int)
-@@ -596,7 +665,7 @@
+@@ -671,7 +740,7 @@
      return (pulses[-1] - pulses[0]) / (len(pulses) - 1), latency
  
  
--BUILDERS = (workload, packets, reset, reset_random, delay, phase, gaps, config, spacing, stress)
-+BUILDERS = (workload, packets, reset, reset_random, delay, phase, gaps, config, spacing, stress, bypass)
+-BUILDERS = (workload, packets, reset, reset_random, shift, delay, phase, gaps, config, spacing, stress)
++BUILDERS = (workload, packets, reset, reset_random, shift, delay, phase, gaps, config, spacing, stress, bypass)
  
  
  # the tap counts that the levels' benches define
-@@ -645,6 +714,12 @@
+@@ -720,6 +789,12 @@
              print(f"  {case.name}: across {len(changes)} packets, 40 symbols each side: mean squared error before "
                    f"{sum(b for b, a in changes) / len(changes):.1f} dB, after {sum(a for b, a in changes) / len(changes):.1f} dB, "
                    f"largest change {max(abs(a - b) for b, a in changes):.1f} dB")
@@ -109,7 +109,7 @@
              print(f"  {case.name}: expected cycles_per_symbol {per_symbol:g}, xpol_to_error_cycles {latency}")
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -88,9 +88,13 @@
+@@ -89,9 +89,13 @@
  
  def check_packets():
      fields = m.decode_packet(*m.encode_packet(9, k=2, D=13, q=7, freeze=1, clear=1))
@@ -124,8 +124,8 @@
  
  
  def outputs_at(out, c):
-@@ -193,6 +197,75 @@
-         assert len(model.buffer) == taps + 24
+@@ -217,6 +221,75 @@
+     assert shifted.tap_r == fresh.tap_r and any(shifted.tap_r)
  
  
 +def trained(events, cycles, instance=5, reset=range(0, 4)):
@@ -200,10 +200,10 @@
  def main():
      check_operators()
      worst = check_sincos()
-@@ -206,6 +279,9 @@
-     for taps in (6, 12):
+@@ -231,6 +304,9 @@
          check_window(taps)
      check_taps_sizes()
+     check_shift()
 +    check_bypass()
 +    check_bypass_in_flight()
 +    check_bypass_clear_and_reset()

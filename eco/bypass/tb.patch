@@ -1,6 +1,6 @@
 --- a/tb/xpic_tb.sv
 +++ b/tb/xpic_tb.sv
-@@ -182,7 +182,7 @@
+@@ -185,7 +185,7 @@
      for (int i = 0; i < MAX_CYCLES; i++)
        stimulus[i] = '0;
  
