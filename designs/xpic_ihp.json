@@ -57,7 +57,7 @@
   "plusargs": [
    "+test=workload",
    "+test=packets",
-   "+test=reset",
+   "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
    "+test=reset_random +verilator+rand+reset+2 +verilator+seed+1",
    "+test=reset_random +verilator+rand+reset+2 +verilator+seed+6",
    "+test=shift",
