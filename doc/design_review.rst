@@ -41,8 +41,9 @@ run that covers it.
        output valid can be high while ``rst_n`` is low.
      - Boundary valid registers, the phase register and the output registers take ``rst_n`` directly. The
        specification gives the exact cycles and a minimum length of 4 cycles.
-     - Bench runs ``test=reset`` and ``test=reset_random``: alone, in mid-traffic, at 4 cycles, from a random
-       start, a word in the first cycle after and in the first cycle of reset.
+     - Bench runs ``test=reset``, ``test=reset_random`` and ``test=shift``: alone, in mid-traffic, at 4 cycles,
+       from random starts (seed 5, and seeds 1 and 6) and after shift, a word in the first cycle after and in the
+       first cycle of reset.
    * - DR-4
      - medium
      - At D = 12 the oldest window entry is overwritten before the LMS read.

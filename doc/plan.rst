@@ -408,6 +408,12 @@ from the second. The register was added after the RTL freeze: in release 1.0 the
 400 ps input budget left the ASAP7 build 3.95 ps of setup on the path into the tap-bank clock gate enables, and
 that margin came from a full reroute after the ECO repair had stopped at -2.6 ps (asap7-route-9).
 
+In shift every register loads, from its chain or through a clock gate opened by its test enable, so a reset
+counts only in its cycles with ``scan_en`` low. From the cycle after a cycle with ``scan_en`` high, every
+register and east output is undefined until cycle F + 1 of the next reset with ``scan_en`` low, where F is that
+reset's first cycle with ``scan_en`` low and the reset lasts at least 4 such cycles. From then on the table
+above holds.
+
 Pipeline
 --------
 
@@ -882,9 +888,10 @@ Verification
 ~~~~~~~~~~~~
 
 The testbench drives stimulus and compares every output in every cycle with the expected outputs that the
-reference model writes (model/gen_cases.py). The cases of each size lie in a folder of their own,
-tests/cases/taps12 and tests/cases/taps6, which the bench picks by the same define ``XPIC_TAPS`` that sets the
-design's size. The expected-output file of a case begins with a header word:
+reference model writes (model/gen_cases.py), except in the cycles that shift leaves undefined (see Reset).
+Bit 69 of each stimulus word drives ``scan_en``, which the model does not read. The cases of each size lie in a
+folder of their own, tests/cases/taps12 and tests/cases/taps6, which the bench picks by the same define
+``XPIC_TAPS`` that sets the design's size. The expected-output file of a case begins with a header word:
 
 .. list-table::
    :header-rows: 1
