@@ -556,6 +556,21 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - 0
      - 506,920
      - 66.3%
+   * - bench-shift-1
+     - a728951, function checks of both levels and of release 1.4's patched copy, no layout
+     - bench, coverage and mutants of the four configurations (pass); the RTL of 2bda575 stops on an assertion
+       in each of ``test=shift`` and ``test=reset_random`` at seeds 1 and 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+bench-shift-1 checks function alone: the case ``test=shift``, the RTL checks that stand off in shift and
+before the first reset, and run ``test=reset`` at random seed 5, which catches the output stage's
+``valid_enable`` mutant on IHP (record in the folder bench-shift-1).
 
 Release 1.4 is the run release-1.4: both levels from synthesis in one clean clone of commit 9ae9e55, which
 builds release 1.3 exactly and then the bypass change on its routed databases, on spare cells and the lowest
