@@ -225,9 +225,6 @@ input, since the block has no back-pressure.
    * - ``rst_n`` low and words or updates in flight
      - A word is lost if ``rst_n`` is low in any cycle from its cycle 1 to its cycle 13, and every update in
        flight is cancelled. East outputs are zero from the cycle after ``rst_n`` is first seen low.
-   * - ``rst_n`` low and ``scan_en`` high
-     - Not a reset. Shift leaves every register and east output undefined until the cycle after the first
-       cycle of a reset with ``scan_en`` low, which lasts at least 4 such cycles.
 
 Output values
 -------------

@@ -411,12 +411,6 @@ from the second. The register was added after the RTL freeze: in release 1.0 the
 400 ps input budget left the ASAP7 build 3.95 ps of setup on the path into the tap-bank clock gate enables, and
 that margin came from a full reroute after the ECO repair had stopped at -2.6 ps (asap7-route-9).
 
-In shift every register loads, from its chain or through a clock gate opened by its test enable, so a reset
-counts only in its cycles with ``scan_en`` low. From the cycle after a cycle with ``scan_en`` high, every
-register and east output is undefined until cycle F + 1 of the next reset with ``scan_en`` low, where F is that
-reset's first cycle with ``scan_en`` low and the reset lasts at least 4 such cycles. From then on the table
-above holds.
-
 Pipeline
 --------
 
@@ -869,7 +863,9 @@ routed layout loaded into the router with nothing changed) must read no marker.
 
 Scan is full scan with 8 chains, stitched by placement after global placement. The scan ports are declared in
 the RTL, with ``scan_out`` tied low until insertion. ``scan_en`` is not registered, and drives the scan enables
-and the gate test pins directly. Shift runs at 100 MHz (ASAP7) and 50 MHz (IHP).
+and the gate test pins directly. Shift runs at 100 MHz (ASAP7) and 50 MHz (IHP). Mode ``shift`` times
+``scan_en`` as data at the shift period, rising into shift and falling for a capture, and mode ``func`` holds it
+at 0.
 
 .. list-table::
    :header-rows: 1
@@ -885,13 +881,13 @@ and the gate test pins directly. Shift runs at 100 MHz (ASAP7) and 50 MHz (IHP).
    * - ``shift``
      - 10 ns
      - 20 ns
-     - 1
+     - timed from the pin
 
 Verification
 ~~~~~~~~~~~~
 
 The testbench drives stimulus and compares every output in every cycle with the expected outputs that the
-reference model writes (model/gen_cases.py), except in the cycles that shift leaves undefined (see Reset).
+reference model writes (model/gen_cases.py), except in the cycles that shift leaves free (see Reset).
 Bit 69 of each stimulus word drives ``scan_en``, which the model does not read. The cases of each size lie in a
 folder of their own, tests/cases/taps12 and tests/cases/taps6, which the bench picks by the same define
 ``XPIC_TAPS`` that sets the design's size. The expected-output file of a case begins with a header word:
