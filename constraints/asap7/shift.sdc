@@ -8,9 +8,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# scan_en is high while the chains shift, which selects every scan input and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # boundary drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -20,6 +17,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # scan and all other inputs
+# scan_en is timed as data, into every scan enable and clock-gate test pin, as it rises into shift and
+# falls for a capture
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs

@@ -8,9 +8,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# scan_en is low in functional operation, which holds every scan mux and clock-gate test pin off
-set_case_analysis 0 [get_ports scan_en]
-
 # boundary load
 # The driving cell of func.sdc is left out, because write_timing_model would count its delay into every arc of the view.
 set_load 10 [all_outputs]
@@ -20,6 +17,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # main stream, phase and control inputs
+# scan_en is left free, unlike in func.sdc, so that the views carry its setup and hold into the scan
+# enables and clock-gate test pins
 set west [get_ports {main_in_* phase_in*}]
 set south [get_ports {rst_n instance_id* scan_en scan_in*}]
 set_input_delay {*}$outside -max 400 $west
