@@ -402,34 +402,13 @@ $(VIEWS)/check/liberty_$(2).log: $(VIEWS)/$(DESIGN_NAME)_$(2).lib $(VIEWS)/$(DES
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner),$(VIEW_NAME_$(corner)),$(CAPACITANCE_SCALE_$(corner)))))
 
-# With scan_en held at 1, OpenSTA propagates no clock through the ASAP7 kit's ICG cells while their falling arc
-# from CLK to GCLK carries its when condition, so the hand-off sessions read the kit's sequential Liberty
-# without that condition.
-HANDOFF_LIBERTY = $(VIEWS)/liberty
-ifeq ($(KIT),asap7)
-handoff_liberty = $(foreach lib,$(LIBERTY_$(1)),\
-  $(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIBERTY)/$(notdir $(lib)),$(lib)))
-
-$(HANDOFF_LIBERTY)/%.lib: $(ASAP7_LIBERTY)/%.lib
-	mkdir -p $(HANDOFF_LIBERTY)
-	awk '/^ *(timing|internal_power|pin|cell) \(/ {fall = 0} /timing_type : combinational_fall;/ {fall = 1} \
-	  fall && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";/ {next} 1' $< > $@
-else
-handoff_liberty = $(LIBERTY_$(1))
-endif
-handoff_liberty_files = $(filter $(HANDOFF_LIBERTY)/%,$(call handoff_liberty,$(1)))
-handoff_liberty_env = $(if $(call handoff_liberty_files,$(1)),LIBERTY_$(1)="$(call handoff_liberty,$(1))")
-LIBERTY_KEY_slow = SLOW
-LIBERTY_KEY_typical = TYPICAL
-LIBERTY_KEY_fast = FAST
-
 # hand-off SDC of each mode and corner in plain numbers, each in a session of its own; the copy of the block's
 # own SDC that earlier views held is removed, since a top can't read it
 define handoff_sdc
 $(VIEWS)/$(DESIGN_NAME)_$(3)_$(2).sdc: $(VIEWS)/$(DESIGN_NAME)_$(2).spef constraints/$(KIT)/$(3).sdc \
-  scripts/handoff_sdc.tcl scripts/view_session.tcl $(call handoff_liberty_files,$(LIBERTY_KEY_$(1)))
+  scripts/handoff_sdc.tcl scripts/view_session.tcl
 	rm -f $(VIEWS)/$(DESIGN_NAME)_$(3).sdc
-	$(call handoff_liberty_env,$(LIBERTY_KEY_$(1))) ODB=$(BUILD)/$(VIEW_STAGE).odb SPEF=$$< \
+	ODB=$(BUILD)/$(VIEW_STAGE).odb SPEF=$$< \
 	  SDC=constraints/$(KIT)/$(3).sdc TIMING_CORNER=$(1) CORNER_NAME=$(2) HANDOFF_SDC=$$@ \
 	  $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(VIEWS)/handoff_$(3)_$(2).log
 endef
@@ -439,16 +418,15 @@ $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
 # the hand-off SDC in a fresh session of the netlist against the block's own constraints, port by port
 define handoff_check
 $(VIEWS)/check/handoff_sdc_$(2).log: $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode)_$(2).sdc) \
-  $(VIEWS)/$(DESIGN_NAME).v scripts/check_handoff_sdc.tcl scripts/view_session.tcl \
-  $(call handoff_liberty_files,$(LIBERTY_KEY_$(1)))
+  $(VIEWS)/$(DESIGN_NAME).v scripts/check_handoff_sdc.tcl scripts/view_session.tcl
 	mkdir -p $(VIEWS)/check
 	rm -f $$@ $$@.new $$@.failed; status=0; for mode in $(VIEW_MODES); do \
 	  rm -f $(VIEWS)/check/handoff_block_$$$${mode}_$(2).slacks; \
-	  $(call handoff_liberty_env,$(LIBERTY_KEY_$(1))) ODB=$(BUILD)/$(VIEW_STAGE).odb \
+	  ODB=$(BUILD)/$(VIEW_STAGE).odb \
 	    SPEF=$(VIEWS)/$(DESIGN_NAME)_$(2).spef SDC=constraints/$(KIT)/$$$$mode.sdc TIMING_CORNER=$(1) \
 	    SLACKS=$(VIEWS)/check/handoff_block_$$$${mode}_$(2).slacks $(OPENROAD) scripts/check_handoff_sdc.tcl \
 	    > $(VIEWS)/check/handoff_block_$$$${mode}_$(2).log 2>&1 || status=1; \
-	  $(call handoff_liberty_env,$(LIBERTY_KEY_$(1))) NETLIST=$(VIEWS)/$(DESIGN_NAME).v \
+	  NETLIST=$(VIEWS)/$(DESIGN_NAME).v \
 	    SPEF=$(VIEWS)/$(DESIGN_NAME)_$(2).spef \
 	    HANDOFF_SDC=$(VIEWS)/$(DESIGN_NAME)_$$$${mode}_$(2).sdc TIMING_CORNER=$(1) \
 	    BLOCK_SLACKS=$(VIEWS)/check/handoff_block_$$$${mode}_$(2).slacks TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \

@@ -21,7 +21,7 @@ proc load_design {name {sdc ""}} {
   } else {
     read_sdc $::env(SDC_FILE)
     # the flow times scan_en as data so that its tree is built and the shift paths get hold repair;
-    # the sign-off modes hold it by case analysis
+    # mode func holds it by case analysis
     unset_case_analysis [get_ports scan_en]
   }
 
