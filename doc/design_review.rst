@@ -62,7 +62,9 @@ run that covers it.
      - ``clk``, ``scan_en`` and ``scan_in`` are not registered. ``scan_en`` is timed in ``shift`` mode.
      - scripts/scan_shift.sh (``make scan_shift``) shifts a random stream through every chain of a netlist
        written from the database. It passes on the final netlists of both kits (asap7-route-9 and
-       ihp-route-9).
+       ihp-route-9). Sign-off times ``scan_en`` as data in mode ``shift`` into every scan enable and clock-gate
+       test pin at every corner, and the Liberty views carry its setup and hold (release-1.5: worst hold +23.5
+       ps on ASAP7 and +83.5 ps on IHP, both at the fast corner).
    * - DR-7
      - low
      - Samples 7 cycles apart are legal under "at most one every 3" and give a latency of 20 cycles. The effect

@@ -372,14 +372,13 @@ those arrivals and the resolved delays of mode ``func``, rounded to 1 fs on ASAP
      - release-1.3
 
 The hand-off SDC also carries the clock with its uncertainty and propagation, on-chip variation with the 5%
-derates, case analysis of ``scan_en``, and the boundary drivers and loads of the block's constraints. With the
-hand-off netlist and the corner's SPEF it gives the block's own timing of that mode and corner. ``make views``
-reads each file in a fresh OpenSTA session with only the netlist, the SPEF and the kit's Liberty (on ASAP7 with
-the correction given under Test) and compares the worst setup and hold slack of every port, and the worst slack
-of the block, with the block's own constraints on the final database. The check fails on a difference above 10
-ps (ASAP7) or 60 ps (IHP), on a port timed on one side only, or on a register that no clock reaches. On the
-databases of both levels in release-1.3 every port matched within 0.002 ps in both modes at all three
-corners.
+derates, case analysis of ``scan_en`` in mode ``func``, and the boundary drivers and loads of the block's
+constraints. With the hand-off netlist and the corner's SPEF it gives the block's own timing of that mode and
+corner. ``make views`` reads each file in a fresh OpenSTA session with only the netlist, the SPEF and the kit's
+Liberty and compares the worst setup and hold slack of every port, and the worst slack of the block, with the
+block's own constraints on the final database. The check fails on a difference above 10 ps (ASAP7) or 60 ps (IHP),
+on a port timed on one side only, or on a register that no clock reaches. On the databases of both levels in
+release-1.3 and release-1.5 every port matched within 0.002 ps in both modes at all three corners.
 
 Timing views
 ------------
@@ -397,16 +396,62 @@ late) to the arcs. Every port arc and the insertion delay match the routed block
 (release-1.3, on ``scan_out[3]``, against a tolerance of 10 ps) and 1.4 ps on IHP (release-1.3, on
 ``error_i[0]``, against 60 ps) at all three corners.
 
+The views time ``scan_en`` like any other input, so they give its setup and hold at the pin, counted from the
+``clk`` pin, into the scan enables and clock-gate test pins that it drives directly. The hold is large because
+the block's clock insertion delay is longer than the path from ``scan_en`` to those pins: a top must hold
+``scan_en`` steady at the pin for that long after the clock edge at ``clk``. The table gives the views of the
+bypass configuration (build/bypass/KIT/views), whose figures differ from those without the bypass change by at
+most 0.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - ``scan_en`` setup, rise and fall
+     - ``scan_en`` hold, rise and fall
+     - Run
+   * - ``xpic_asap7``
+     - SS
+     - 324.2 ps, 311.0 ps
+     - 135.7 ps, 144.5 ps
+     - release-1.5
+   * - ``xpic_asap7``
+     - TT
+     - 248.1 ps, 253.9 ps
+     - 105.4 ps, 112.4 ps
+     - release-1.5
+   * - ``xpic_asap7``
+     - FF
+     - 205.7 ps, 222.2 ps
+     - 87.2 ps, 92.3 ps
+     - release-1.5
+   * - ``xpic_ihp``
+     - slow
+     - 1.483 ns, 1.403 ns
+     - 1.102 ns, 1.119 ns
+     - release-1.5
+   * - ``xpic_ihp``
+     - typical
+     - 0.897 ns, 0.844 ns
+     - 0.715 ns, 0.715 ns
+     - release-1.5
+   * - ``xpic_ihp``
+     - fast
+     - 0.554 ns, 0.523 ns
+     - 0.505 ns, 0.511 ns
+     - release-1.5
+
 Reset
 -----
 
-``rst_n`` is synchronous and active low, and must stay low for at least 4 cycles. It is registered once at the
-boundary before it reaches the control registers, the taps and the sample buffer, while the boundary valid
-registers take it directly, so the ports refuse a word in exactly the cycles in which ``rst_n`` is low.
-``instance_id`` is a static strap that names the instance in configuration packets. A register at the boundary
-loads it in every cycle and has no reset, so the strap must be stable from the first cycle of reset: the
-register then holds it from the second cycle, before the first packet can be taken. The
-specification (Reset) gives the state after reset, and the specification (Configuration packets) the packets.
+``rst_n`` is synchronous and active low, and must stay low for at least 4 cycles with ``scan_en`` low. It is
+registered once at the boundary before it reaches the control registers, the taps and the sample buffer, while the
+boundary valid registers take it directly, so the ports refuse a word in exactly the cycles in which ``rst_n`` is
+low. ``instance_id`` is a static strap that names the instance in configuration packets. A register at the
+boundary loads it in every cycle and has no reset, so the strap must be stable from the first cycle of reset: the
+register then holds it from the second cycle, before the first packet can be taken. The specification (Reset)
+gives the state after reset, and the specification (Configuration packets) the packets.
 
 Test
 ----
@@ -415,8 +460,15 @@ Test
 no register. Shift runs at 100 MHz (ASAP7) and 50 MHz (IHP) through 8 chains from ``scan_in[i]`` to
 ``scan_out[i]``. ASAP7 scan flops have only an inverting output, so a chain inverts its data once for each flop.
 Every register is a scan flop on a chain, and so is every spare flop of the pool (Spare pool below), so the
-chains are longer from release 1.3 on and a pattern generator must take the new chain order from the netlist. The hand-off SDC of mode ``shift`` times the chains at the shift
-period with ``scan_en`` held high.
+chains are longer from release 1.3 on and a pattern generator must take the new chain order from the netlist.
+
+In mode ``shift`` the block's constraints and the hand-off SDC time the chains and ``scan_en`` itself at the
+shift period. ``scan_en`` is an input like any other there, with 40% of the period as its input budget, and
+reaches every scan enable and every clock gate's test enable, so a top times its scan enable into the block as
+it rises into shift and falls for a capture. The Liberty views carry its setup and hold at the pin (Timing
+views above). Sign-off's worst hold slack from ``scan_en`` is +23.5 ps on ASAP7 and +83.5 ps on IHP, both at the
+fast corner, and its setup slack is over 5 ns on both (release-1.5, without the bypass change; with it +24.3
+and +83.4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -443,12 +495,12 @@ period with ``scan_en`` held high.
 The floorplan check counts the chains and their flops on the final database, and a shift simulation of the final
 netlist sends a pattern through every chain.
 
-On ASAP7, OpenSTA loses the gated clocks when ``scan_en`` is held high by case analysis. The falling arc from
-``CLK`` to ``GCLK`` of the kit's ICG cells carries the condition ``(ENA) + (!ENA * SE)``, and with it in place
-the timer propagates no clock through the gates in that mode, so the registers behind them are left without a
-clock (3,461 registers of release-1.0 at SS). A top that times mode ``shift`` in OpenSTA must read the kit's
-sequential Liberty without that condition, as ``make views`` does for its own sessions. Mode ``func`` and the
-IHP kit are not affected.
+On ASAP7, a top that holds ``scan_en`` high by case analysis loses the gated clocks in OpenSTA. The falling arc
+from ``CLK`` to ``GCLK`` of the kit's ICG cells carries the condition ``(ENA) + (!ENA * SE)``, and with SE held
+at 1 the timer propagates no clock through the gates, so the registers behind them are left without a clock
+(3,461 registers of release-1.0 at SS). The block's own mode ``shift`` leaves ``scan_en`` free and is not
+affected. A top that holds it must read the kit's sequential Liberty without that condition. Mode ``func`` and
+the IHP kit are not affected.
 
 Spare pool
 ----------
@@ -581,6 +633,5 @@ The spare pool has carried one change, the bypass of release 1.4, which took 10 
 A further change is made the same way, on metal alone, on the release's routed database, and the masks it
 changes must be ordered again.
 
-The ASAP7 views of mode ``shift`` need the corrected sequential Liberty described under Test. The block's power
-leaves out glitches, and its drop was computed with every supply pin held at the ideal supply, as described
-under Supply.
+The block's power leaves out glitches, and its drop was computed with every supply pin held at the ideal
+supply, as described under Supply.

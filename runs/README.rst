@@ -567,10 +567,39 @@ ns), where ihp-place-8 at 5 threads gave -0.025 ns. ASAP7 gave the same figures 
      - n/a
      - n/a
      - n/a
+   * - release-1.5 (``xpic_asap7_bypass``)
+     - 6c9affb built in a clean clone from synthesis, released as 961e801
+     - release-1.3 and release-1.4 rebuilt exactly, sign-off and ``--release`` of both configurations with
+       ``scan_en`` timed in mode ``shift`` (pass)
+     - +0.0182
+     - 0
+     - +0.0035
+     - 0
+     - 0
+     - 5,820
+     - 64.2%
+   * - release-1.5 (``xpic_ihp_bypass``)
+     - 6c9affb built in a clean clone from synthesis, released as 961e801
+     - release-1.3 and release-1.4 rebuilt exactly, sign-off and ``--release`` of both configurations with
+       ``scan_en`` timed in mode ``shift`` (pass)
+     - +0.0399
+     - 0
+     - +0.0369
+     - 0
+     - 0
+     - 506,920
+     - 66.3%
 
 bench-shift-1 checks function alone: the case ``test=shift``, the RTL checks that stand off in shift and
 before the first reset, and run ``test=reset`` at random seed 5, which catches the output stage's
 ``valid_enable`` mutant on IHP (record in the folder bench-shift-1).
+
+Release 1.5 is the run release-1.5: both levels from synthesis in one clean clone of commit 6c9affb, which
+rebuilds the databases of releases 1.3 and 1.4 exactly and signs all four configurations off with ``scan_en``
+timed in mode ``shift``. All four ``signoff run --release`` pass at 961e801, which updates the four records in
+runs/signoff.csv (record in the folder release-1.5). A first build at 2a81e71 was stopped: a register for the RTL
+checks alone, though swept, reordered one compressor's cells in synthesis, and the IHP bypass ECO stage failed on
+the layout built from it.
 
 Release 1.4 is the run release-1.4: both levels from synthesis in one clean clone of commit 9ae9e55, which
 builds release 1.3 exactly and then the bypass change on its routed databases, on spare cells and the lowest
